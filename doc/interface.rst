@@ -231,7 +231,7 @@ All values are IEEE 754 binary32. For each component:
 - gx = d1 * a + d2 * b and gy = d1 * c + d2 * d, each computed exactly (exact products and an exact sum) and rounded once;
 - the reference value is v0.
 
-If flat is set, gx and gy are +0 and the reference value is v0. The plane equation is stored as reference in bits 31:0,
+If flat is set, gx and gy are +0 whatever v1, v2 and the coefficients hold, and the reference value is v0. The plane equation is stored as reference in bits 31:0,
 gx in bits 63:32 and gy in bits 95:64.
 
 Arithmetic rules:
@@ -250,6 +250,10 @@ Arithmetic rules:
    No subnormal is produced.
 7. An exact zero difference is +0, except (-0) - (+0), which is -0. An exact zero gradient is -0 only when both
    products are zeros of negative sign. A product's sign is the exclusive OR of its factors' signs, also for zeros.
+
+The rules apply in order. The input flush comes first, so an infinity times a subnormal coefficient is invalid. Each
+difference is rounded to binary32 before it enters a product, so a difference that overflows enters as an infinity.
+A difference of two normal numbers below 2^-126 is exact and is always flushed.
 
 Example: v0 = 1.0, v1 = 3.0, v2 = 0.5, a = 2.0, b = 4.0, c = -1.0, d = 0.25 give d1 = 2.0, d2 = -0.5,
 gx = 2.0 (0x40000000), gy = -2.125 (0xC0080000) and reference 0x3F800000.
@@ -275,8 +279,8 @@ Warp allocation
 Each core has 16 warp slots and a pool of register granules. Closed warps are allocated strictly in closing order, one
 decision per cycle. The oldest closed warp is allocated when its primitive's plane equations are all written,
 ``CTRL.ENABLE`` is 1, and at least one core fits. Core c fits when it is set in ``CORE_MASK``, it has a free slot and
-its free granules are at least ``GRAN_WARP``. The allocator picks the fitting core with the most free granules, the
-lowest index on a tie, and that core's lowest free slot. The reservation takes ``GRAN_WARP`` granules, which the slot
+its free granules are at least ``GRAN_WARP``. Among the cores that fit, the allocator picks the one with the most free
+granules, the lowest index on a tie, and that core's lowest free slot. The reservation takes ``GRAN_WARP`` granules, which the slot
 keeps until its release, whatever later writes to ``GRAN_WARP`` do.
 
 A release on ``rel_valid[c]`` with slot ``rel_slot[4c+3:4c]`` is sampled at the edge that starts cycle n. If that slot
@@ -371,7 +375,7 @@ request. ``rd_req_ready`` comes from a register: each core has a two-entry reque
 The entry lives in bank (address mod 4). Each cycle each bank grants one core among those whose oldest waiting request
 targets it, round robin: the pointer moves to the core after the one granted. A setup write to a bank takes the bank for
 that cycle and its reads wait. A read of an entry in the cycle that setup writes it returns the new value. Returns
-to one core come back in request order and carry no tag. ``rd_rsp_valid[c]`` is high for exactly one cycle per read,
+to one core come back in request order and carry no tag. An entry that was never written returns an undefined value. ``rd_rsp_valid[c]`` is high for exactly one cycle per read,
 and the cores always accept it. ``rd_rsp_data`` for a core holds its value until that core's next return.
 
 An address of 1024 or above returns all zeros, in order and with the same latency as a conflict-free read, and sets
