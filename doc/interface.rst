@@ -266,9 +266,10 @@ its components take consecutive entries, component i at (base + i) mod 1024. A p
 current ring head as its base. The primitive table holds 64 primitives in slots numbered in header order modulo 64.
 
 A primitive retires, oldest first and one per cycle, once all its plane equations are written, it is fully packed and
-every one of its warps has been released. Its entries and its table slot are then free. Setup holds ``stp_ready`` low
-for a component while the ring is full and for a header while the table is full, or while all four coefficient sets
-are in use (a set is taken by a header with components and freed after its primitive's last product is formed).
+every one of its warps has been released. Its entries and its table slot are then free. A component waits while the ring
+is full, and a header waits while the table is full or all four coefficient sets are in use (a set is taken by a header
+with components and freed after its primitive's last product is formed). Waiting beats stay in setup's two-entry input
+buffer, and ``stp_ready`` falls when that buffer is full.
 
 Sustained setup rate is one component every two cycles (two multiplier lanes). A header is taken in the idle input cycle
 between components, so one-component primitives also run at that rate.
@@ -401,10 +402,11 @@ Export bus
    * - 15:4
      - tag, carried with the data
 
-The export bus passes through two register stages with a latency of exactly two cycles pin to pin: ``exp_out_ctl`` after
-edge n+2 equals ``exp_in_ctl`` sampled at edge n. Each data quarter loads only with its valid bit, at both stages, and
-otherwise holds. So ``exp_out_data`` quarter q after edge n+2 equals ``exp_in_data`` quarter q sampled at the latest edge
-m <= n at which ``exp_in_ctl[q]`` was 1. The control bits are cleared while ``rst_n`` is in effect. Data quarters are not
+The export bus passes through two register stages with a latency of exactly two cycles pin to pin. The value that
+edge n samples on ``exp_in_ctl`` is the first stage's after edge n and appears on ``exp_out_ctl`` after edge n+1, so
+the source drives it in cycle n-1 and the sink sees it in cycle n+1. Each data quarter loads only with its valid bit, at
+both stages, and otherwise holds. So ``exp_out_data`` quarter q after edge n+1 equals ``exp_in_data`` quarter q sampled
+at the latest edge m <= n at which ``exp_in_ctl[q]`` was 1. The control bits are cleared while ``rst_n`` is in effect. Data quarters are not
 reset, so a quarter is unknown until it first loads.
 
 Configuration registers

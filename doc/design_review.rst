@@ -1,0 +1,100 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the requirements and the plan.
+Each fault below was shown with a concrete failing case, and the plan was changed. The last column names the bench run
+(``+test=NAME``) or the flow run that covers the fault. A second review of the plan gave the cases marked R2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The packer numbered primitives by counting end-of-primitive flags and could run ahead of setup, so a warp took a
+       table slot that setup had not opened or that an older primitive still held.
+     - high
+     - A quad is accepted only after setup has taken its primitive's header (``ras_ready`` falls). A slot is opened at
+       its header and retires only when set up, fully packed and with no warps left.
+     - ``small``: strings of empty and one-quad primitives behind slow setup, and a full primitive table
+   * - 2
+     - A primitive that wraps past entry 1023 made cores read 1024 and above, which are errors.
+     - medium
+     - Cores form (base + i) mod 1024 in bits 9:0. Addresses of 1024 and above stay errors.
+     - ``range``: reads of a wrapping primitive and out-of-range reads
+   * - 3
+     - Core 0's read waited three cycles for its bank, and its next read to an idle bank had to return after it, seven
+       cycles after sampling, so the five-cycle bound failed for it.
+     - high
+     - Returns stay in order per core. The specification defines a conflict-free read and gives a worst case of twelve.
+     - ``conflicts``: this case as a directed run; latency assertions in every run
+   * - 4
+     - Launch raised valid only toward a ready core, and a core that waited for valid before raising ready deadlocked
+       the tile order.
+     - medium
+     - ``lch_ready`` means room for a whole warp, does not depend on ``lch_valid``, and stays high for the four beats.
+     - ``order`` and ``backpressure``: core models with random stalls between warps, and the mid-warp ready assertion
+   * - 5
+     - A header in the idle cycle overwrote the single coefficient register while the previous component was still in
+       the subtractors.
+     - medium
+     - Four coefficient sets, each tagged to its primitive and freed after its last product.
+     - ``fp`` and ``workload``: back-to-back one-component primitives, ``setup_rate_pct``
+   * - 6
+     - A reset of either side of the toggle handshake after an odd number of accesses replayed the last access.
+     - high
+     - On its own reset the core side copies the synchronized request. The APB side clears its toggle behind a reset
+       level sent to the core (see R2-1).
+     - ``reset_apb`` and ``reset_core``: resets after odd and even access counts and in each cycle of an access
+   * - 7
+     - ``rst_n`` alone, with cores running, cut launches, lost reads and gave a running warp's slot to a new warp.
+     - high
+     - ``rst_n`` is asserted with the cores', the export source's, the rasterizer's and setup's resets. Latency from the
+       pin is specified.
+     - ``reset_core``: core models reset with ``rst_n`` in mid-traffic at the minimum length
+   * - 8
+     - The plan's registers alone took most of the cell area it allowed, so the outline started near 60%.
+     - medium
+     - The outline is derived from the synthesized area at 52%.
+     - first synthesis and placement; the floorplan check in CI
+   * - 9
+     - A combinational path from ``apb_paddr`` to ``apb_prdata`` failed the half-period budgets.
+     - medium
+     - ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers.
+     - APB port slack in ``func`` at SS after placement
+   * - 10
+     - The setup write bus had no route into the bank channels with the pins facing east.
+     - medium
+     - The write bus crosses on M6 to a staging register in each channel.
+     - global-route congestion map over the bank row
+   * - R2-1
+     - APB reset replayed the access in flight, and with both resets active nothing set the toggles at power-up.
+     - high
+     - The APB reset clears the request toggle, behind a reset level that reaches the core one ``pclk`` earlier and ends
+       one ``pclk`` before accesses resume. The core copies request to acknowledge meanwhile.
+     - ``reset_apb`` and ``reset_both``
+   * - R2-2
+     - After a core reset, the streams restarted out of step and quads paired with the wrong primitives.
+     - high
+     - The specification requires the rasterizer and setup to restart at one primitive with ``rst_n``.
+     - ``reset_core``: streams restarted at one primitive and checked against the model
+   * - R2-3
+     - An access whose setup phase fell in the APB reset hung, since ``apb_pready`` was loaded only in the setup phase.
+     - medium
+     - An access starts whenever ``apb_psel`` is high and the transfer has not started, in either phase.
+     - ``reset_apb``: an access held across the end of the APB reset
+   * - R2-4
+     - A primitive with no components held a coefficient set and never became set up, which hung setup and allocation.
+     - medium
+     - A header with ``stp_last`` is a zero-component primitive that takes no set and no ring entry and is set up at once.
+     - ``small`` and ``fp``: zero-component primitives
+   * - R2-5
+     - A ``GRAN_CORE`` write with warps resident made the free-granule counters inconsistent.
+     - medium
+     - The write is accepted only while no core holds a reservation and then loads every counter; otherwise
+       ``apb_pslverr``.
+     - ``config``

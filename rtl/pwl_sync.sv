@@ -1,0 +1,18 @@
+// Two-flop synchronizer for one bit.
+module pwl_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta_q;  // first stage, feeds sync_q only
+  logic sync_q;
+
+  always_ff @(posedge clk) begin
+    meta_q <= d;
+    sync_q <= meta_q;
+  end
+
+  assign q = sync_q;
+
+endmodule
