@@ -479,8 +479,8 @@ request and acknowledge handshake, which takes about four ``pclk`` cycles. An er
      - read returns on ``rd_rsp_*``
 
 Unused bits read as zero and ignore writes. The counters are 32 bits and wrap. The following give ``apb_pslverr``:
-an address with bits 1:0 nonzero, an unmapped address, a write to a read-only register, a write of 0 to ``GRAN_WARP``,
-a write above 256 to ``GRAN_CORE``, a write to ``GRAN_CORE`` while any core holds a reservation, and any core-domain
+an address with bits 1:0 nonzero, an unmapped address, a write to a read-only register, a write to ``GRAN_WARP`` whose bits 7:0 are 0,
+a write to ``GRAN_CORE`` whose 32-bit value is above 256, a write to ``GRAN_CORE`` while any core holds a reservation, and any core-domain
 access that meets the core reset.
 
 A write to ``GRAN_CORE`` that is accepted sets every core's free granules to the new value. It is accepted only while
@@ -506,8 +506,8 @@ and export transfers that arrive in that time are ignored. An APB access to a co
 reset ends with ``apb_pslverr``, and nothing is written.
 
 ``presetn`` resets the APB side only. ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` is
-sampled low, and no access starts until the third ``pclk`` edge after the internal reset ends. An access in progress is abandoned without effect
-on the core. The core keeps running on its last configuration. An access whose ``apb_psel`` is high when the APB side
+sampled low, and no access starts until the third ``pclk`` edge after the internal reset ends. An access in progress ends without a response. If its request has
+already crossed to the core it is performed there exactly once, and it is never replayed. The core keeps running on its last configuration. An access whose ``apb_psel`` is high when the APB side
 leaves reset is started then and completes normally.
 
 Neither reset replays, invents or loses a completed access. The handshake is kept consistent as follows. On APB reset
@@ -542,7 +542,7 @@ Requests that meet
    * - APB access meets the core reset
      - ends with ``apb_pslverr``, nothing performed
    * - APB access meets the APB reset
-     - abandoned without effect; no later replay
+     - no response; performed at most once, never replayed
    * - error event and its clear by ``ERR_STATUS`` write in one cycle
      - the bit stays set
    * - ``GRAN_CORE`` write with reservations held
