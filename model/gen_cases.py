@@ -193,6 +193,18 @@ def directed_primitives():
     primitives.append(((0xFF812345, ONE, ONE, 0x7F800001), [(0, ONE, ONE, 0), (0, ONE, ONE, 1)]))
     primitives.append(((INFINITY, ONE, 0x80000002, negate(INFINITY)), [(ONE, ONE, f32(2.0), 0), (ONE, f32(2.0), ONE, 0)]))
 
+    # leading-one sweep: the differences cancel down to every bit position, with the exponents equal or one apart
+    components = []
+    for position in range(23):
+        mirror = 22 - position
+        low = (1 << position) - 1
+        components.append((ONE, ONE + (1 << position), ONE + (1 << mirror), 0))
+        components.append((ONE, ONE + (1 << position) + (low & 0x2AAAAA), ONE + (1 << mirror) + (((1 << mirror) - 1) & 0x555555), 0))
+        components.append((f32(2.0), f32(2.0) - (1 << position), f32(2.0) - (1 << mirror), 0))
+        components.append((f32(-2.0), f32(-2.0) - (1 << position), f32(-2.0) - (1 << mirror), 0))
+    for start in range(0, len(components), 8):
+        primitives.append((unit, components[start:start + 8]))
+
     # equal values with negative coefficients give -0 gradients
     primitives.append(((f32(-1.0), f32(-3.0), ONE, f32(-1.0)), [(f32(2.0), f32(2.0), f32(2.0), 0)]))
     return primitives

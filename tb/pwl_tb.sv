@@ -2236,9 +2236,10 @@ module pwl_tb;
       svc_add_quad(p, i % 64, 1'b1, 1'b1);
     end
     cycles(800);
-    if (header_count - headers < 64 || header_count - headers > 64 + STP_BUFFER)
-      fail($sformatf("%0d headers taken with every warp held, expected the 64 of a full primitive table and at most %0d waiting in the input buffer",
-                     header_count - headers, STP_BUFFER));
+    // The 65th primitive's header and component fill setup's input buffer, so exactly 65 headers transfer.
+    if (header_count - headers != 65)
+      fail($sformatf("%0d headers taken with every warp held, expected the 64 of a full primitive table and one waiting in the input buffer",
+                     header_count - headers));
     reread_live();
     svc_drain(6000);
 
@@ -2250,8 +2251,9 @@ module pwl_tb;
       svc_add_quad(p, i % 64, 1'b1, 1'b1);
     end
     cycles(2600);
-    if (comp_count - comps < 1024 || comp_count - comps > 1024 + STP_BUFFER)
-      fail($sformatf("%0d components taken with every warp held, expected the 1024 of a full ring and at most %0d waiting in the input buffer (ring head %0d, oldest live primitive %0d at %0d of %0d)",
+    // Two components wait in setup's input buffer once the ring is full.
+    if (comp_count - comps != 1024 + STP_BUFFER)
+      fail($sformatf("%0d components taken with every warp held, expected the 1024 of a full ring and %0d waiting in the input buffer (ring head %0d, oldest live primitive %0d at %0d of %0d)",
                      comp_count - comps, STP_BUFFER, ring_head, oldest_live, prim_base[oldest_live], prim_total));
     reread_live();
     svc_drain(8000);

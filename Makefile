@@ -1,0 +1,96 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+FLOW_WORK ?= build/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+WORK := $(abspath $(FLOW_WORK))
+RESULTS := $(WORK)/results/asap7/pwl/base
+CELL_LEFS := asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef fakeregfile_128x64.lef
+
+# The platform resets DONT_USE_CELLS in its own config, so the list goes on make's command line. DFFHQx4 has no
+# scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
+	DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
+
+.PHONY: synth floorplan place cts route final signoff check-floorplan check-bad-inputs picture clean
+
+synth:
+	$(ORFS) synth
+	$(PYTHON) flow/scripts/outline.py --netlist $(RESULTS)/1_2_yosys.v --out $(WORK)/outline.mk \
+		--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(CELL_LEFS))
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) final
+
+signoff: final
+	signoff run signoff/pwl.toml
+
+# PICTURE
+picture:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=picture DEF_SOURCE=3_place.odb
+	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd png=$(WORK)/place.png -rd width=600 \
+		-rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef $(CELL_LEFS))" \
+		-r flow/scripts/layout_picture.py
+
+# CHECKS
+CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --outline $(WORK)/outline.mk
+CHECK_SLICES = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_slices.tcl RUN_LOG_NAME_STEM=3_7_check_slices
+
+check-floorplan:
+	$(CHECK_FLOORPLAN)
+
+# Each bad input must make its check fail: a constraint on a port that does not exist, a routing layer above M7,
+# a pin moved to the wrong edge, and slice sites shifted by 3 um.
+check-bad-inputs:
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place_bad \
+		SDC_FILE=$(CURDIR)/tests/cases/pwl_unmatched.sdc
+	! $(CHECK_FLOORPLAN) --config tests/cases/config_above_m7.mk
+	sed 's/^east \(M[46]\) rd_rsp_data\[0\]$$/west \1 rd_rsp_data[0]/' flow/pins/pwl.pins > $(WORK)/pins_wrong_edge.pins
+	! $(CHECK_FLOORPLAN) --pins $(WORK)/pins_wrong_edge.pins
+	awk -F'\t' -v OFS='\t' '/^#/ {print; next} NR % 50 == 2 {$$2 += 3} {print}' $(RESULTS)/slice_sites.tsv \
+		> $(WORK)/slice_sites_shifted.tsv
+	! $(CHECK_SLICES) SLICE_SITES=$(WORK)/slice_sites_shifted.tsv
+	@echo "check-bad-inputs: every bad input was caught"
+
+clean:
+	rm -rf $(WORK)
+
+# CONTINUOUS INTEGRATION
+# The function checks and the flow through placement run side by side.
+SIGNOFF_CORES ?= 6
+MODEL_PYTHON ?= /usr/bin/python3
+
+.PHONY: ci ci-model ci-function ci-flow
+
+ci-model:
+	$(MODEL_PYTHON) -m pytest -q tests/test_model.py
+
+ci-function:
+	signoff run signoff/pwl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+
+ci-flow:
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	signoff run signoff/pwl.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+
+ci: ci-model
+	$(MAKE) -j2 ci-function ci-flow
+	@echo "ci: 3 passed, 0 failed"

@@ -1,0 +1,42 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
+10% on the SRAM macros, 40 ps setup and 8 ps hold uncertainty, scan flops in place and ideal clocks. The SRAMs
+have a typical view only, so every figure on an SRAM path is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `place-1 <place-1.rst>`_, first
+     - global placement
+     - -152.7
+     - -54211.8
+     - -11.8
+     - 0.099
+     - not routed
+     - 15639 in 215.1 x 138.2
+   * - `place-1 <place-1.rst>`_, second
+     - global placement
+     - +85.8
+     - 0.0
+     - -12.1
+     - 0.100
+     - not routed
+     - 15616 in 217.7 x 136.1
+   * - `cts-1 <cts-1.rst>`_
+     - clock tree and repair
+     - +1.5
+     - 0.0
+     - +14.1
+     - n/a
+     - not routed
+     - 17069 in 217.7 x 136.1

@@ -1,0 +1,68 @@
+include = "signoff/pwl.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/pwl/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/pwl/base/6_final.odb"
+gds = "build/flow/results/asap7/pwl/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/pwl.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pwl.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+# SCAN
+# The chains shift in the shift mode only, but the scan ports keep half of their chain's clock period in the
+# functional mode too, so that no scan path is left unconstrained there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched into nine chains after global placement"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers and both reset pins are timed as inputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, each synchronized in its own domain and used synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.req_q*", "u_cdc_handshake.ack_q*", "u_cdc_handshake.reset_level_q*"]
+reason = "request and acknowledge toggles and the APB reset level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.hold_write_q*", "u_cdc_handshake.hold_addr_q*", "u_cdc_handshake.hold_wdata_q*"]
+reason = "request held in the pclk domain, captured through a clock gate enabled by the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.rsp_rdata*", "u_cdc_handshake.rsp_err*"]
+reason = "response held in the clk domain, read once the synchronized acknowledge toggle matches the request"
