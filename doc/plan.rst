@@ -116,3 +116,113 @@ Scan is full. After floorplan the flow swaps every flop for the kit's scan flop,
 eight chains on ``clk`` and one on ``pclk`` by location, never mixing clocks and never ending a chain on a synchronizer's
 first stage. The scan flop has only an inverted output, so the chains invert. The ``shift`` mode runs every clock at
 10 ns with ``scan_en`` and ``test_mode`` held at 1.
+
+Size and setup lanes
+--------------------
+
+The first synthesis of the whole RTL with two setup lanes gave 62,487 cells, 12,537 of them flops, and 9,270 um2 of
+standard cells with the flops counted as scan flops. With one lane it gave 59,429 cells, 4.9% fewer. Both are well
+above the estimate of about 50,000. The overrun is storage in the control units, not the multipliers: the launch
+queues and warp records (2,588 flops), the primitive table with its warp counters (2,561 flops in the attribute store),
+the allocator's slot tables (1,121) and the order table (768).
+
+We keep ``SETUP_LANES`` = 2. One lane comes nearer the estimate by only 3,000 cells, and it would halve the setup
+rate to one component every four cycles, below the sustained rate of one every two cycles that the workload figure
+``setup_rate_pct`` is held to. The next reduction, if the area must come down, is one warp record per quad-buffer slot
+shared by packer and launch, and a single order-table read port, which together save about 2,000 cells.
+
+Floorplan
+---------
+
+The outline follows the synthesized netlist. ``flow/scripts/outline.py`` takes the standard-cell area with scan flops
+(9,270 um2) and the six macros (6,180 um2) and sizes a 1.6:1 core at 52% to whole rows: 217.7 x 136.1 um, in a die of
+222.0 x 140.4 um.
+
+- The four attribute banks (16.72 x 84.0 um) stand in one row in the middle, mirrored (MY) so that their pins face
+  east, each with a channel on its pin side for its write staging register and its read-return slice. The channels
+  carry a partial blockage during global placement, which is made soft afterwards, so that other logic does not crowd
+  the bank pins.
+- The two quad-buffer regfiles stand upright west of the bank row, pins facing the packer. The narrow strips beside
+  them are blocked.
+- The export bus pins lie on the south and north edges within the x range of the bank row, and the two export stages
+  are placed as slices in the bands south and north of the banks, so the bus crosses the west-to-east flow where no
+  other logic sits.
+- The setup pipeline runs in bit-ordered columns between the west pins and the bank row. The crossbar and its output
+  slice sit at the east edge in the order of ``rd_rsp_data``.
+- Pins follow ``flow/pins/pwl.pins``, written by ``flow/pins/make_pins.py``: rasterizer, setup, APB, clocks, resets and
+  test on the west, cores on the east, alternating M4 and M6, bit-ordered so that each slice faces its pins.
+- Signals route on M2 to M7. M8 and M9 carry only the supply.
+
+The slice script (``flow/scripts/slices.tcl``) places 4,278 registers of the setup pipeline, the read return path,
+the crossbar and the export stages at computed sites before global placement, and ``check_slices.tcl`` fails the run
+if any ends more than 2 um from its site after repair and detailed placement.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails on every row, M5 straps at a 5.4 um pitch that also cross the macros' M4 supply pins, and
+M8 and M9 straps 1.6 um wide at a 10.8 um pitch, which carry the block's supply pins. The macros are counted at 3.0 mW
+per bank and 1.8 mW per regfile. The specification allows 3% static drop per rail, 21 mV of the 0.7 V typical
+supply at which the drop is judged.
+
+Timing budgets
+--------------
+
+Every port is timed from the mean clock arrival at the registers. The budgets leave these shares of the 1,250 ps
+period inside the block, less 40 ps of uncertainty and the 5% derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside
+     - inside
+     - how it is met
+   * - rasterizer and setup inputs
+     - 500 ps
+     - 750 ps
+     - input register or skid buffer next to the pins
+   * - ``ras_ready``, ``stp_ready`` outputs
+     - 500 ps
+     - 750 ps
+     - straight from a register
+   * - core requests and releases
+     - 625 ps
+     - 625 ps
+     - request queue or release register at the east edge
+   * - launch and read returns
+     - 680 ps
+     - 570 ps
+     - output registers at the east edge
+   * - export bus
+     - 560 ps
+     - 690 ps
+     - stage registers at the pins
+   * - APB
+     - 5,000 ps
+     - 5,000 ps
+     - response outputs from registers
+
+Two internal paths set the clock. The read grant runs from the request queue at the east edge through the bank
+arbiter to the bank address pins in the middle of the block in one cycle, and the allocator's fit check, core choice
+and counter update share one cycle with the primitive-table lookup of the oldest warp. At placement, with scan flops
+and the derates in, the worst paths were the allocator's ``any_reserved`` into the packer (+85.8 ps) and the first
+setup subtractor's alignment (+90.3 ps).
+
+Verification
+------------
+
+The reference model (``model/pwl_model.py``) computes the plane equations bit-exactly with exact fractions and gives
+the packing, ring addresses, descriptors, read returns and the allocation choice. ``model/gen_cases.py`` writes the
+setup vectors that the bench reads: 2,000 primitives and 5,952 components covering ties, flushes at 2^-126, overflow,
+products beyond the binary32 range, invalid operations, NaNs, cancellation to every bit position and flat components.
+
+The testbench was written from the interface specification without reading the RTL. Its twelve runs drive all ports
+with random backpressure, check every launched warp and descriptor, every plane-equation read, the register file and
+the error bits, and assert the read latency (exactly four for a conflict-free read, at most twelve for any) and the
+export latency on every cycle. The workload run prints the four rate figures.
+
+Mutation testing catches 29 of the 30 general mutants and all control mutants of the draw. The one survivor inverts
+bit 5 of the tile that the packer sends to the order table's issue port. The issue counters are read and incremented
+only through that index, and the launch counters have their own, so the mutant only swaps which entry holds the issue
+count of tile t and of tile t+32. Every ticket and every output stays the same, so no test can catch it.
