@@ -13,7 +13,7 @@ CELL_LEFS := asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asa
 # scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) \
 	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
 	DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
@@ -74,7 +74,8 @@ clean:
 	rm -rf $(WORK)
 
 # CONTINUOUS INTEGRATION
-# The function checks and the flow through placement run side by side.
+# The function checks and the flow through placement run side by side. ORFS itself runs one step at a time,
+# since its makefile is not safe for parallel jobs.
 SIGNOFF_CORES ?= 6
 MODEL_PYTHON ?= /usr/bin/python3
 
