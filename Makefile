@@ -95,3 +95,16 @@ ci-flow:
 ci: ci-model
 	$(MAKE) -j2 ci-function ci-flow
 	@echo "ci: 3 passed, 0 failed"
+
+# GATE SIMULATION
+# Scan shift and four-state reset checks on a netlist written from SCAN_ODB. SCAN_SIM_ARGS and FOUR_STATE_ARGS take
+# the scripts' options, e.g. --break-link 3 or --uninitialized ras_ready, to see each check fail.
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: scan-sim four-state
+
+scan-sim:
+	$(PYTHON) scripts/scan_shift.py --odb $(SCAN_ODB) --work build/scan/shift --jobs $(NUM_CORES) $(SCAN_SIM_ARGS)
+
+four-state:
+	$(PYTHON) scripts/four_state.py --odb $(SCAN_ODB) --work build/scan/four_state $(FOUR_STATE_ARGS)
