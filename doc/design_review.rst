@@ -97,4 +97,4 @@ Each fault below was shown with a concrete failing case, and the plan was change
      - medium
      - The write is accepted only while no core holds a reservation and then loads every counter; otherwise
        ``apb_pslverr``.
-     - ``config``
+     - ``release`` (refused with warps resident, accepted once all are released) and ``config`` (value limits)

@@ -33,7 +33,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 5
 
 # FLOORPLAN
 # The outline follows the synthesized netlist: outline.py writes DIE_AREA and CORE_AREA after synthesis.
@@ -63,6 +63,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_done.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_start.tcl

@@ -32,6 +32,14 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0.100
      - not routed
      - 15616 in 217.7 x 136.1
+   * - ``make ci``, clean clone of fa80bc2
+     - global placement
+     - +85.8
+     - 0.0
+     - -12.1
+     - 0.100
+     - not routed
+     - 15616 in 217.7 x 136.1
    * - `cts-1 <cts-1.rst>`_
      - clock tree and repair
      - +1.5
@@ -40,3 +48,27 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - n/a
      - not routed
      - 17069 in 217.7 x 136.1
+   * - `cts-2 <cts-2.rst>`_, run A
+     - clock tree and repair
+     - +7.6
+     - 0.0
+     - +7.4
+     - n/a
+     - not routed
+     - not measured
+   * - `cts-2 <cts-2.rst>`_, run B
+     - clock tree and repair
+     - +7.5
+     - 0.0
+     - +4.1
+     - n/a
+     - not routed
+     - not measured
+   * - `route-1 <route-1.rst>`_
+     - global route and repair
+     - +0.6
+     - 0.0
+     - +5.0
+     - 0
+     - 26,254 after the first detailed-route pass; not finished
+     - not measured
