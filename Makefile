@@ -40,8 +40,19 @@ route: cts
 final: route
 	$(ORFS) final
 
+# The sign-off run and the project's own scripts all run on the final database, and the target fails if any of
+# them fails.
+FINAL_ODB := $(RESULTS)/6_final.odb
+
 signoff: final
-	signoff run signoff/pwl.toml
+	@failed=""; \
+	signoff run signoff/pwl.toml -j $(NUM_CORES) --record || failed="$$failed signoff"; \
+	$(CHECK_SLICES) SLICE_ODB=$(FINAL_ODB) RUN_LOG_NAME_STEM=6_check_slices || failed="$$failed slices"; \
+	$(DESIGN_FIGURES) || failed="$$failed figures"; \
+	$(MAKE) scan-sim SCAN_ODB=$(FINAL_ODB) || failed="$$failed scan-sim"; \
+	$(MAKE) four-state SCAN_ODB=$(FINAL_ODB) || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the sign-off run and every script passed"
 
 # PICTURE
 picture:
@@ -53,6 +64,7 @@ picture:
 # CHECKS
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --outline $(WORK)/outline.mk
 CHECK_SLICES = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_slices.tcl RUN_LOG_NAME_STEM=3_7_check_slices
+DESIGN_FIGURES = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/design_figures.tcl RUN_LOG_NAME_STEM=6_design_figures
 
 check-floorplan:
 	$(CHECK_FLOORPLAN)

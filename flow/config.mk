@@ -63,7 +63,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_done.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_start.tcl
+export ROUTE_CORES ?= 12
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_start.tcl

@@ -7,9 +7,13 @@ if {[info exists ::env(SLICE_SITES)]} {
     set site_file $::env(SLICE_SITES)
 }
 
-# Outside the flow the placed database is read first.
+# Outside the flow the placed database, or SLICE_ODB, is read first.
 if {[ord::get_db_block] eq "NULL"} {
-    read_db $::env(RESULTS_DIR)/3_place.odb
+    if {[info exists ::env(SLICE_ODB)]} {
+        read_db $::env(SLICE_ODB)
+    } else {
+        read_db $::env(RESULTS_DIR)/3_place.odb
+    }
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
