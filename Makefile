@@ -17,7 +17,8 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_H
 	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
 	DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
-.PHONY: synth floorplan place cts route final signoff check-floorplan check-bad-inputs picture clean
+.PHONY: synth floorplan place cts route final signoff check-floorplan check-bad-inputs picture congestion \
+	final-picture clean
 
 synth:
 	$(ORFS) synth
@@ -61,6 +62,15 @@ picture:
 		-rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef $(CELL_LEFS))" \
 		-r flow/scripts/layout_picture.py
 
+# The global router's demand over the tracks of M2 to M7, per gcell, from the guides of the routed database
+congestion:
+	GUIDE_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_CSV=$(WORK)/congestion.csv $(OPENROAD) -no_init -exit \
+		flow/scripts/route_congestion.tcl
+	$(PYTHON) flow/scripts/congestion_picture.py $(WORK)/congestion.csv $(WORK)/congestion.png
+
+final-picture:
+	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=$(WORK)/final.png -rd width=900 -r flow/scripts/final_picture.py
+
 # CHECKS
 CHECK_FLOORPLAN = $(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb --outline $(WORK)/outline.mk
 CHECK_SLICES = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_slices.tcl RUN_LOG_NAME_STEM=3_7_check_slices
@@ -70,7 +80,7 @@ check-floorplan:
 	$(CHECK_FLOORPLAN)
 
 # Each bad input must make its check fail: a constraint on a port that does not exist, a routing layer above M7,
-# a pin moved to the wrong edge, and slice sites shifted by 3 um.
+# a pin moved to the wrong edge, slice sites shifted by 3 um, and an SLVT limit of 1%.
 check-bad-inputs:
 	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place_bad \
 		SDC_FILE=$(CURDIR)/tests/cases/pwl_unmatched.sdc
@@ -80,6 +90,7 @@ check-bad-inputs:
 	awk -F'\t' -v OFS='\t' '/^#/ {print; next} NR % 50 == 2 {$$2 += 3} {print}' $(RESULTS)/slice_sites.tsv \
 		> $(WORK)/slice_sites_shifted.tsv
 	! $(CHECK_SLICES) SLICE_SITES=$(WORK)/slice_sites_shifted.tsv
+	! $(DESIGN_FIGURES) FIGURES_ODB=$(RESULTS)/3_place.odb MAX_SLVT_PCT=1
 	@echo "check-bad-inputs: every bad input was caught"
 
 clean:
