@@ -72,3 +72,27 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - 26,254 after the first detailed-route pass; not finished
      - not measured
+   * - `route-2 <route-2.rst>`_, global route
+     - global route and repair
+     - +4.8
+     - 0.0
+     - +5.0
+     - 0
+     - not routed
+     - not measured
+   * - `route-2 <route-2.rst>`_, detailed route
+     - detailed route, fill, final report
+     - +31.3 (flow's extraction)
+     - 0.0
+     - not measured
+     - n/a
+     - 0 router violations after 9 passes
+     - 16560 (56%)
+   * - `signoff-1 <signoff-1.rst>`_, ``make signoff`` on a clean clone of 6ab8f4a
+     - whole sign-off, both modes, SS/TT/FF
+     - +31.3 (func, SS)
+     - 0.0
+     - -5.7 (func, FF); -44.6 (shift, SS)
+     - n/a
+     - 260 deck markers in 69 of 345 windows (grid via stacks); router check clean
+     - 16419 in 217.7 x 136.1 (cells 10239, macros 6180)

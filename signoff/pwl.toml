@@ -1,10 +1,14 @@
 include = "signoff/pwl.limits.toml"
 design = "design.json"
 
+# The flow's variant: base, or eco for the closing ECO on the routed base (make eco).
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/pwl/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pwl/base/6_final.odb"
-gds = "build/flow/results/asap7/pwl/base/6_final.gds"
+odb = "build/flow/results/asap7/pwl/$variant/6_final.odb"
+gds = "build/flow/results/asap7/pwl/$variant/6_final.gds"
 
 # MODES
 [[mode]]
