@@ -18,7 +18,7 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_H
 	DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
 .PHONY: synth floorplan place cts route final signoff check-floorplan check-bad-inputs picture congestion \
-	final-picture clean
+	final-picture eco clean
 
 synth:
 	$(ORFS) synth
@@ -54,6 +54,21 @@ signoff: final
 	$(MAKE) four-state SCAN_ODB=$(FINAL_ODB) || failed="$$failed four-state"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the sign-off run and every script passed"
+
+# CLOSING ECO
+# The routed block is copied into the eco variant, repaired with the sign-off run's parasitics, routed again where
+# the repair touched it, and given its own final report and GDS.
+ECO_RESULTS := $(WORK)/results/asap7/pwl/eco
+ECO_SPEF_DIR ?= $(abspath build/signoff/pwl/parasitics)
+
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(ORFS) FLOW_VARIANT=eco do-gds
 
 # PICTURE
 picture:

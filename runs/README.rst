@@ -96,3 +96,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - n/a
      - 260 deck markers in 69 of 345 windows (grid via stacks); router check clean
      - 16419 in 217.7 x 136.1 (cells 10239, macros 6180)
+   * - `eco-1 <eco-1.rst>`_, stopped in the reroute
+     - closing ECO repair on the routed database
+     - +31.3
+     - 0.0
+     - +5.0 (func); -37.6 (shift, reset pin)
+     - n/a
+     - not rerouted
+     - not measured
