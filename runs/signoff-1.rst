@@ -15,6 +15,12 @@ had nothing to judge. signoff/pending did not exist yet. Each miss now has a row
     SIGNOFF FAIL pwl (not signed off): 23 passed; failed: drc, slack, clocks, electrical; not applicable: lock,
     frozen, antenna, rebuilt, levels, faults, record
 
+A second whole run on the same database, with signoff/pending in place, gave ``SIGNOFF OPEN``, and its ``record``
+check found every main figure within 2% of ``runs/signoff.csv``::
+
+    SIGNOFF OPEN pwl (not signed off): 24 passed; open: drc, slack, clocks, electrical; not applicable: lock,
+    frozen, antenna, rebuilt, levels, faults
+
 Setup is met in both modes at every corner. The worst functional path at SS runs from the setup header register into
 the first subtractor's alignment shifter, at +31.3 ps::
 
