@@ -57,7 +57,8 @@
       "tb/pwl_tb_export.sv",
       "tb/pwl_tb_ports.sv",
       "tb/pwl_tb_launch.sv",
-      "tb/pwl_tb_read_timing.sv"
+      "tb/pwl_tb_read_timing.sv",
+      "tb/pwl_tb_setup_lane.sv"
     ],
     "inc": [],
     "data": [

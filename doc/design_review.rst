@@ -5,6 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 Each fault below was shown with a concrete failing case, and the plan was changed. The last column names the bench run
 (``+test=NAME``) or the flow run that covers the fault. A second review of the plan gave the cases marked R2.
 
+A review of the one-lane setup unit against the specification gave the cases marked S. For S-1 and S-2 the RTL is
+kept and the specification's text is still to be changed. S-3 to S-5 are points that agree, listed with the runs
+that hold them.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -43,7 +47,8 @@ Each fault below was shown with a concrete failing case, and the plan was change
        the subtractors.
      - medium
      - Four coefficient sets, each tagged to its primitive and freed after its last product.
-     - ``fp`` and ``workload``: back-to-back one-component primitives, ``setup_rate_pct``
+     - ``fp`` and ``small``: back-to-back one-component primitives, at most 4.0 cycles per component in ``small``,
+       and ``setup_cycles_per_component`` at most 4.0 in ``workload``
    * - 6
      - A reset of either side of the toggle handshake after an odd number of accesses replayed the last access.
      - high
@@ -98,3 +103,46 @@ Each fault below was shown with a concrete failing case, and the plan was change
      - The write is accepted only while no core holds a reservation and then loads every counter; otherwise
        ``apb_pslverr``.
      - ``release`` (refused with warps resident, accepted once all are released) and ``config`` (value limits)
+   * - S-1
+     - Five headers without ``stp_last`` in a row open primitives that the next header ends with no components, yet
+       each takes a coefficient set. The fifth waits with all four sets held until the seventh cycle after the second
+       header was taken, and ``stp_ready`` is low for four cycles. The specification said that only a header with
+       components takes a set, which allows no wait here.
+     - low
+     - The specification is to say that every header without ``stp_last`` takes a set, because setup cannot tell at
+       the header that no component follows. A header with ``stp_last`` takes none, but like any header it waits
+       while all four are held.
+     - ``small``: this string of headers just after reset, with ``stp_ready`` judged in every cycle by
+       ``pwl_tb_setup_lane`` and at least one cycle of waiting required
+   * - S-2
+     - Dropped components (no primitive open, or beyond the 63rd) sent back to back with ``stp_valid`` high are taken
+       one per cycle and ``stp_ready`` stays high. The specification gives one cycle in four for a run of components
+       and does not say when a dropped beat is taken.
+     - low
+     - The specification is to say that a dropped component takes one input cycle and no multiplier cycle, and that
+       the one-in-four rule is for kept components.
+     - ``small``: two components with no primitive open in the same string, judged by ``pwl_tb_setup_lane``
+   * - S-3
+     - Agrees. A run of kept components with ``stp_valid`` high gives ``stp_ready`` one cycle in four, flat
+       components included. Up to three headers go in the idle cycles between components, one-component primitives
+       take four cycles each and headers without components one cycle each. A beat is taken at the earliest in the
+       cycle after its transfer, which the specification does not state.
+     - none
+     - The specification is to state the earliest take, since the exact ``stp_ready`` depends on it.
+     - every run, by ``pwl_tb_setup_lane``: ``stp_ready`` against a model of the two-entry buffer in each cycle from a
+       core reset to the 64th header or the 1024th component, after which a full table or ring could explain a wait
+   * - S-4
+     - Agrees. Setup writes a plane equation at most every four cycles and to consecutive entries, so it writes a bank
+       at most once in 16 cycles, within the specification's once in any eight.
+     - none
+     - None.
+     - ``conflicts``: reads against setup writes, every read within a latency of twelve and proven conflict-free
+       reads at exactly four, by ``pwl_tb_read_timing`` in every run
+   * - S-5
+     - Agrees. After a core reset in mid-primitive the next primitive opens at slot 0 and entry 0, its plane
+       equations are exact, and ``stp_ready`` follows the buffer model from the second edge after ``rst_n`` is
+       sampled high.
+     - none
+     - None.
+     - ``reset_core``: resets with setup inside a primitive and reads in flight, checked against the model, and
+       ``pwl_tb_setup_lane`` from each reset

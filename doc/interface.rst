@@ -267,12 +267,16 @@ current ring head as its base. The primitive table holds 64 primitives in slots 
 
 A primitive retires, oldest first and one per cycle, once all its plane equations are written, it is fully packed and
 every one of its warps has been released. Its entries and its table slot are then free. A component waits while the ring
-is full, and a header waits while the table is full or all four coefficient sets are in use (a set is taken by a header
-with components and freed after its primitive's last product is formed). Waiting beats stay in setup's two-entry input
-buffer, and ``stp_ready`` falls when that buffer is full.
+is full, and a header waits while the table is full or all four coefficient sets are in use. A set is taken by a header
+with components. A header can take it again from the seventh cycle after the one in which setup takes the beat that
+ends its primitive. Waiting beats stay in setup's two-entry input buffer, and ``stp_ready`` falls when that buffer is
+full.
 
-Sustained setup rate is one component every two cycles (two multiplier lanes). A header is taken in the idle input cycle
-between components, so one-component primitives also run at that rate.
+Setup has one multiplier lane, which forms the four products of a component in four consecutive cycles. The sustained
+setup rate is therefore one component every four cycles, flat components included. Headers are taken in the three idle
+input cycles between components, so one-component primitives also run at that rate. A header without components takes
+one input cycle and no coefficient set. In a run of components with ``stp_valid`` held high, ``stp_ready`` is high one
+cycle in four.
 
 Warp allocation
 ---------------

@@ -32,7 +32,7 @@ Units
      - 32 warps of 8 quads in two ``fakeregfile_128x64`` (even and odd quads)
    * - setup
      - ``pwl_setup``, ``pwl_fp_sub``, ``pwl_fp_mul``, ``pwl_fp_dot2``
-     - plane equations, one component every two cycles
+     - plane equations, one component every four cycles
    * - attribute store
      - ``pwl_attr_store``
      - four ``fakeram_256x128`` banks, write staging, primitive table, ring
@@ -66,11 +66,12 @@ the header of the quad's primitive, so its primitive count never passes setup's 
 cycle into the quad buffer and closes warps at eight quads, at a tile change and at the end of a primitive. A closed warp
 takes its tile's issue ticket and joins the closed-warp queue.
 
-Setup takes a header beat with the four barycentric coefficients, then one beat per component. Two multiplier lanes
-form one gradient's two products per cycle, so a component takes two cycles and a header fits in the idle input cycle
-between components. Four coefficient sets, each tagged to its primitive, let a header enter while the previous
-primitive's components are still in the subtractors. Plane equations go to the ring of 1024 entries in the four banks,
-bank = address bits 1:0.
+Setup takes a header beat with the four barycentric coefficients, then one beat per component. One multiplier lane forms
+the products d1*a, d2*b, d1*c and d2*d in turn, one per cycle, and the first product of each gradient waits a cycle in a
+holding register so that both reach the fused adder together. A component therefore takes four cycles, and headers fit
+in the three idle input cycles between components. Four coefficient sets, each tagged to its primitive, let a header
+enter while the previous primitive's components are still in the subtractors. Plane equations go to the ring of 1024
+entries in the four banks, bank = address bits 1:0.
 
 The allocator looks at the oldest closed warp once its primitive is set up. The fit check, the choice of core and the
 counter update share one cycle. The warp then waits in its core's launch queue until its tile is next. Launch reads the
@@ -120,16 +121,22 @@ first stage. The scan flop has only an inverted output, so the chains invert. Th
 Size and setup lanes
 --------------------
 
-The first synthesis of the whole RTL with two setup lanes gave 62,487 cells, 12,537 of them flops, and 9,270 um2 of
-standard cells with the flops counted as scan flops. With one lane it gave 59,429 cells, 4.9% fewer. Both are well
-above the estimate of about 50,000. The overrun is storage in the control units, not the multipliers: the launch
-queues and warp records (2,588 flops), the primitive table with its warp counters (2,561 flops in the attribute store),
-the allocator's slot tables (1,121) and the order table (768).
+The trial synthesis of the whole RTL at commit b799626 gave 62,487 cells with two setup lanes, 12,537 of them flops, and
+9,270 um2 of standard cells with the flops counted as scan flops. With one lane it gave 59,429 cells, 4.9% fewer. Both
+are well above the estimate of about 50,000 cells, by 25% with two lanes and 19% with one. The overrun is storage in the
+control units, not the multipliers: the launch queues and warp records (2,588 flops), the primitive table with its warp
+counters (2,561 flops in the attribute store), the allocator's slot tables (1,121) and the order table (768).
 
-We keep ``SETUP_LANES`` = 2. One lane comes nearer the estimate by only 3,000 cells, and it would halve the setup
-rate to one component every four cycles, below the sustained rate of one every two cycles that the workload figure
-``setup_rate_pct`` is held to. The next reduction, if the area must come down, is one warp record per quad-buffer slot
-shared by packer and launch, and a single order-table read port, which together save about 2,000 cells.
+``SETUP_LANES`` takes the value whose synthesis comes nearest the estimate, so it is 1. The requirements (Function)
+accept one lane, at one component every four cycles, when the trial synthesis runs over the estimate, as it did here.
+The workload figure ``setup_cycles_per_component`` is held to at most four. The planned size is the one-lane synthesis,
+59,429 cells at b799626.
+
+Changing the RTL default of ``SETUP_LANES`` from 2 to 1 is the one RTL change after the freeze at b799626, and the size
+rule above is its reason. The two-lane datapath stays in the RTL and is selected with ``SETUP_LANES`` = 2.
+
+The next reduction, if the area must come down, is one warp record per quad-buffer slot shared by packer and launch, and
+a single order-table read port, which together save about 2,000 cells.
 
 Floorplan
 ---------

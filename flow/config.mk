@@ -11,7 +11,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT)/constraints/pwl.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
-# SETUP_LANES on make's command line overrides the RTL's default number of setup multiplier lanes.
+# The RTL default is one setup multiplier lane. SETUP_LANES=2 on make's command line selects two.
 ifneq ($(SETUP_LANES),)
 export VERILOG_TOP_PARAMS = SETUP_LANES $(SETUP_LANES)
 endif

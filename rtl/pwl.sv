@@ -1,6 +1,6 @@
 // Pixel warp launcher: quad packing, plane-equation setup, warp allocation and launch for four shader cores.
 module pwl #(
-  parameter int SETUP_LANES = 2
+  parameter int SETUP_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

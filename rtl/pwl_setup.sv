@@ -1,6 +1,6 @@
 // Setup unit that turns primitive coefficients and component vertex values into plane equations.
 module pwl_setup #(
-  parameter int SETUP_LANES = 2
+  parameter int SETUP_LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst,

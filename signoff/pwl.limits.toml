@@ -79,10 +79,17 @@ min = 100
 figure = "bench_warp_rate_pct"
 min = 100
 
+# One setup lane: one component every four cycles, sustained
 [[goal]]
-figure = "bench_setup_rate_pct"
-min = 100
+figure = "bench_setup_cycles_per_component"
+max = 4.0
 
 [[goal]]
 figure = "bench_read_rate_pct"
 min = 100
+
+# OUTLINE
+# 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31176

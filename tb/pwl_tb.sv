@@ -8,6 +8,7 @@ module pwl_tb;
   localparam int FILE_PRIMS = 4096;
   localparam int FILE_COMPS = 16384;
   localparam int STP_BUFFER = 2;                  // setup's input buffer holds two waiting beats
+  localparam real SETUP_CYCLES_MAX = 4.0;         // sustained setup rate, cycles per component
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -191,6 +192,22 @@ module pwl_tb;
     .exact_checks (timing_exact),
     .bound_checks (timing_bound),
     .max_latency  (timing_max)
+  );
+
+  int setup_errors;
+  int setup_checks;
+  int setup_set_waits;
+
+  pwl_tb_setup_lane u_setup_lane (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .stp_valid  (stp_valid),
+    .stp_ready  (stp_ready),
+    .stp_header (stp_header),
+    .stp_last   (stp_last),
+    .errors     (setup_errors),
+    .checks     (setup_checks),
+    .set_waits  (setup_set_waits)
   );
 
   // REPORTING
@@ -1731,7 +1748,7 @@ module pwl_tb;
     int p;
     int quad_rate;
     int warp_rate;
-    int setup_rate;
+    real setup_cycles;
     int read_rate;
     int waited;
 
@@ -1741,10 +1758,10 @@ module pwl_tb;
     rel_max = 24;
     export_rate = 8'd60;
 
-    // Eight components and two full warps of one tile per primitive keep setup,
+    // Four components and two full warps of one tile per primitive keep setup,
     // the rasterizer and launch all at their stated rates at once.
     for (int i = 0; i < 400; i++) begin
-      make_prim(8, -1, 0, p);
+      make_prim(4, -1, 0, p);
       svc_add_quads(p, 16, int'($urandom % 64));
     end
 
@@ -1757,7 +1774,7 @@ module pwl_tb;
     window_on = 1'b0;
     if (ras_q.size() == 0 || stp_q.size() == 0) fail("workload stimulus ran out inside the measurement window");
     quad_rate = int'((100 * window_quads) / WINDOW);
-    setup_rate = int'((100 * 2 * window_comps) / WINDOW);
+    setup_cycles = (window_comps > 0) ? real'(WINDOW) / real'(window_comps) : real'(WINDOW);
     warp_rate = int'((100 * 8 * window_full_warps) / WINDOW);
 
     // read window: setup idle, every core on a different bank in every cycle
@@ -1784,12 +1801,14 @@ module pwl_tb;
 
     $display("FIGURE quad_rate_pct %0d", quad_rate);
     $display("FIGURE warp_rate_pct %0d", warp_rate);
-    $display("FIGURE setup_rate_pct %0d", setup_rate);
+    $display("FIGURE setup_cycles_per_component %0.2f", setup_cycles);
     $display("FIGURE read_rate_pct %0d", read_rate);
     $display("FIGURE cycles %0d", cycle);
     if (quad_rate < 100) fail($sformatf("quad rate %0d%% is below 100%% (%0d quads in %0d cycles)", quad_rate, window_quads, WINDOW));
     if (warp_rate < 100) fail($sformatf("warp rate %0d%% is below 100%% (%0d full warps in %0d cycles)", warp_rate, window_full_warps, WINDOW));
-    if (setup_rate < 100) fail($sformatf("setup rate %0d%% is below 100%% (%0d components in %0d cycles)", setup_rate, window_comps, WINDOW));
+    if (setup_cycles > SETUP_CYCLES_MAX)
+      fail($sformatf("setup takes %0.2f cycles per component, above %0.1f (%0d components in %0d cycles)",
+                     setup_cycles, SETUP_CYCLES_MAX, window_comps, WINDOW));
     if (read_rate < 100) fail($sformatf("read rate %0d%% is below 100%% (%0d returns in %0d cycles)", read_rate, window_reads, READ_WINDOW));
   endtask
 
@@ -2201,10 +2220,33 @@ module pwl_tb;
     int kind;
     longint headers;
     longint comps;
-    int setup_rate;
+    real setup_cycles;
 
     power_up(40, 10);
     set_fast();
+
+    // Back to back, five headers without stp_last hold all four coefficient sets and the
+    // fifth waits. Headers without components and dropped components then take a cycle each.
+    stp_hold = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      make_prim(0, -1, 3, p);
+      svc_add_quad(p, 0, 1'b0, 1'b1);
+    end
+    make_prim(2, -1, 0, p);
+    svc_add_quad(p, 0, 1'b1, 1'b1);
+    for (int i = 0; i < 3; i++) begin
+      make_prim(0, -1, 0, p);
+      svc_add_quad(p, 1, 1'b0, 1'b1);
+    end
+    svc_orphan();
+    svc_orphan();
+    make_prim(1, -1, 0, p);
+    svc_add_quad(p, 1, 1'b1, 1'b1);
+    stp_hold = 1'b0;
+    svc_drain(4000);
+    if (setup_set_waits == 0) fail("no header waited for a coefficient set while the setup lane checker judged");
+    svc_reg_expect(ADDR_ERR_STATUS, 32'h100);
+    svc_clear_errors();
 
     // quads run ahead of a slow setup through strings of tiny primitives
     stp_pct = 15;
@@ -2250,7 +2292,7 @@ module pwl_tb;
       make_prim(60, -1, 0, p);
       svc_add_quad(p, i % 64, 1'b1, 1'b1);
     end
-    cycles(2600);
+    cycles(4800);
     // Two components wait in setup's input buffer once the ring is full.
     if (comp_count - comps != 1024 + STP_BUFFER)
       fail($sformatf("%0d components taken with every warp held, expected the 1024 of a full ring and %0d waiting in the input buffer (ring head %0d, oldest live primitive %0d at %0d of %0d)",
@@ -2259,6 +2301,7 @@ module pwl_tb;
     svc_drain(8000);
 
     // back-to-back one-component primitives at the full setup rate
+    // Each header goes in an idle input cycle between components, so these run at the rate of long primitives.
     first_entry = ring_head;
     for (int i = 0; i < 320; i++) begin
       make_prim(1, -1, 0, p);
@@ -2270,9 +2313,11 @@ module pwl_tb;
     cycles(400);
     window_on = 1'b0;
     if (stp_q.size() == 0) fail("one-component stimulus ran out inside the measurement window");
-    setup_rate = int'((100 * 2 * window_comps) / 400);
-    note($sformatf("one-component primitives: setup rate %0d%%", setup_rate));
-    if (setup_rate < 100) fail($sformatf("setup rate of one-component primitives is %0d%%, below 100%%", setup_rate));
+    setup_cycles = (window_comps > 0) ? 400.0 / real'(window_comps) : 400.0;
+    note($sformatf("one-component primitives: %0.2f cycles per component", setup_cycles));
+    if (setup_cycles > SETUP_CYCLES_MAX)
+      fail($sformatf("one-component primitives take %0.2f cycles per component, above %0.1f (%0d components in 400 cycles)",
+                     setup_cycles, SETUP_CYCLES_MAX, window_comps));
     svc_drain(8000);
     // most of these primitives have no warp, so their plane equations are read back from the ring
     for (int g = first_entry; g < ring_head; g++) svc_push_read(g % 4, 16'(g % 1024), ring_value[g % 1024], READ_DATA);
@@ -2327,6 +2372,8 @@ module pwl_tb;
     fork
       begin
         if (offset < 0) repeat (-offset) @(posedge clk);
+        // A write started ahead of the reset can reach the core and be used before the reset clears it.
+        if (offset >= 0) hist_open(2, 32'h20);
         apb_access(1'b1, ADDR_GRAN_WARP, 32'h20, 1'b0, 1'b0, rdata, err, done);
       end
       begin
@@ -2646,10 +2693,12 @@ module pwl_tb;
     finishing = 1'b1;
     if (export_checks == 0) fail("the export bus checker made no check");
     if (port_checks == 0) fail("the port checker made no check");
-    total = errors + export_errors + port_errors + launch_errors + timing_errors;
+    if (setup_checks == 0) fail("the setup lane checker made no check");
+    total = errors + export_errors + port_errors + launch_errors + timing_errors + setup_errors;
     $display("BENCH NOTE test %s: %0d clk cycles, %0d quads, %0d components, %0d warps, %0d reads (%0d data compared, %0d timed exactly, longest latency %0d), %0d export checks",
              test_name, cycle, quad_count, comp_count, desc_count, read_count, data_reads_checked, timing_exact, timing_max, export_checks);
-    $display("BENCH NOTE errors: bench %0d, export %0d, ports %0d, launch %0d, read timing %0d", errors, export_errors, port_errors, launch_errors, timing_errors);
+    $display("BENCH NOTE errors: bench %0d, export %0d, ports %0d, launch %0d, read timing %0d, setup lane %0d (%0d cycles judged, %0d set waits)",
+             errors, export_errors, port_errors, launch_errors, timing_errors, setup_errors, setup_checks, setup_set_waits);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
