@@ -41,24 +41,32 @@ route: cts
 final: route
 	$(ORFS) final
 
-# The sign-off run and the project's own scripts all run on the final database, and the target fails if any of
-# them fails.
-FINAL_ODB := $(RESULTS)/6_final.odb
+# SIGN-OFF
+# Sign-off first times the routed base alone, and the closing ECO repairs what is left on that run's parasitics.
+# The ECO's database is the one signed off, and the project's own scripts run on it too. The target fails if any
+# of them fails.
+ECO_RESULTS := $(WORK)/results/asap7/pwl/eco
+SIGNED_ODB := $(ECO_RESULTS)/6_final.odb
+PRE_ECO_OUT := build/signoff/pre-eco
 
 signoff: final
+	signoff run signoff/pwl.toml -D variant=base --only timing --out $(PRE_ECO_OUT) -j $(NUM_CORES) || true
+	test -s $(PRE_ECO_OUT)/parasitics/SS.spef && test -s $(PRE_ECO_OUT)/parasitics/FF.spef
+	$(MAKE) eco ECO_SPEF_DIR=$(abspath $(PRE_ECO_OUT))/parasitics
+	$(MAKE) views
 	@failed=""; \
-	signoff run signoff/pwl.toml -j $(NUM_CORES) --record || failed="$$failed signoff"; \
-	$(CHECK_SLICES) SLICE_ODB=$(FINAL_ODB) RUN_LOG_NAME_STEM=6_check_slices || failed="$$failed slices"; \
-	$(DESIGN_FIGURES) || failed="$$failed figures"; \
-	$(MAKE) scan-sim SCAN_ODB=$(FINAL_ODB) || failed="$$failed scan-sim"; \
-	$(MAKE) four-state SCAN_ODB=$(FINAL_ODB) || failed="$$failed four-state"; \
+	signoff run signoff/pwl.toml -D variant=eco -j $(NUM_CORES) --record || failed="$$failed signoff"; \
+	$(MAKE) read-in || failed="$$failed read-in"; \
+	$(CHECK_SLICES) SLICE_ODB=$(SIGNED_ODB) RUN_LOG_NAME_STEM=6_check_slices || failed="$$failed slices"; \
+	$(DESIGN_FIGURES) FIGURES_ODB=$(SIGNED_ODB) || failed="$$failed figures"; \
+	$(MAKE) scan-sim SCAN_ODB=$(SIGNED_ODB) || failed="$$failed scan-sim"; \
+	$(MAKE) four-state SCAN_ODB=$(SIGNED_ODB) || failed="$$failed four-state"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the sign-off run and every script passed"
 
 # CLOSING ECO
-# The routed block is copied into the eco variant, repaired with the sign-off run's parasitics, routed again where
-# the repair touched it, and given its own final report and GDS.
-ECO_RESULTS := $(WORK)/results/asap7/pwl/eco
+# The routed block is copied into the eco variant and repaired with the sign-off run's parasitics. Only the nets of
+# changed cells are routed again, on ROUTE_CORES threads. With nothing to repair the database passes unchanged.
 ECO_SPEF_DIR ?= $(abspath build/signoff/pwl/parasitics)
 
 eco:
@@ -146,3 +154,5 @@ scan-sim:
 
 four-state:
 	$(PYTHON) scripts/four_state.py --odb $(SCAN_ODB) --work build/scan/four_state $(FOUR_STATE_ARGS)
+
+include flow/views.mk

@@ -1,5 +1,6 @@
 # Sign-off reads this file once for each mode (SIGNOFF_MODE func or shift). The flow reads it without a mode and then
 # gets the functional clocks with scan_en and test_mode left free, so that the scan shift paths are timed and repaired.
+# In the shift mode only test_mode is held, and scan_en is timed as an input.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -20,7 +21,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports {scan_en test_mode}] ;# functional operation, synchronizers in use
 } elseif {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports {scan_en test_mode}] ;# scan shift, reset pins reach the flops directly
+    set_case_analysis 1 [get_ports test_mode] ;# scan shift, reset pins reach the flops directly
 }
 
 # DERATES
@@ -65,6 +66,12 @@ if {$mode eq "shift"} {
                     exp_out_data[*] exp_out_ctl[*]}] \
         $shift_budget $shift_budget
     constrain_ports $core_clock $core_scan_in $core_scan_out $shift_budget $shift_budget
+
+    # The scan enable switches between shift and capture, so it is timed as an input here against both clocks.
+    set_input_delay {*}$core_clock -max $shift_budget [get_ports scan_en]
+    set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
+    set_input_delay {*}$apb_clock -max $shift_budget [get_ports scan_en] -add_delay
+    set_input_delay {*}$apb_clock -min 0 [get_ports scan_en] -add_delay
     constrain_ports $apb_clock \
         [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[8]}] \
         [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}] \

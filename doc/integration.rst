@@ -2,17 +2,115 @@ Integration notes
 =================
 
 These notes are for the partition that instantiates ``pwl``. The interface specification gives the behaviour at the
-ports; what follows is what the partition must provide around the block.
+ports; what follows is what the partition must provide around the block, and how it reads the block's views.
+
+Measured figures below come from the routed database of the first whole sign-off run (``signoff-1``), and each table
+or paragraph that holds them names that run. They will be replaced when the views are built from the next routed
+database. Everything else is fixed by the constraints, the pin order and the power grid script.
 
 Clocks
 ------
 
 - ``clk`` is the partition's core clock at 800 MHz. ``pclk`` is the APB clock at 100 MHz and has no phase relation to
   ``clk``. The block needs no other clock.
-- Port budgets count from the mean clock arrival at the block's registers. The partition's tree must deliver ``clk``
-  to the block pin so that the block's internal insertion delay, given in its Liberty model, lines up with the
-  partition's own registers on the other side of each port.
 - In scan shift every clock runs at 10 ns, with ``scan_en`` and ``test_mode`` at 1.
+- Port budgets count from the mean clock arrival at the block's registers. The partition's tree must therefore
+  deliver ``clk`` to the block pin earlier than to its own registers on the other side of a port, by about the mean
+  insertion delay below. On the ``signoff-1`` views the read-in check, which times with an ideal clock at its
+  registers, sees the hold of ``ras_valid`` miss by 134 ps at SS and 111 ps at FF, because the block's hold arc
+  includes its insertion delay.
+
+.. list-table:: Insertion delay from the block pin, ``signoff-1`` (to be replaced)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest sink
+     - mean of the registers
+     - latest sink
+   * - ``clk``
+     - SS
+     - 281.0 ps
+     - 323.3 ps
+     - 364.0 ps
+   * - ``clk``
+     - FF
+     - 176.3 ps
+     - 201.0 ps
+     - 231.5 ps
+   * - ``pclk``
+     - SS
+     - 118.5 ps
+     - 132.6 ps
+     - 142.2 ps
+   * - ``pclk``
+     - FF
+     - 73.0 ps
+     - 79.9 ps
+     - 85.9 ps
+
+The earliest and latest sinks are the rising-edge clock tree arcs of the Liberty models, and the mean is taken over
+the register clock pins as the port budgets count it. All are measured from an ideal edge at the pin. Behind the
+port driver of the constraints (``BUFx2_ASAP7_75t_R``) sign-off measured a mean of 395.8 ps at SS and 225.4 ps at FF
+for ``clk``, so the partition should take the edge at the pin from its own tree.
+
+Port budgets
+------------
+
+Each figure is the delay allowed outside the block, from the mean clock arrival at the block's registers. Every
+minimum delay is 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every output drives 10 fF.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - interface
+     - inputs
+     - outputs
+     - clock
+     - input delay
+     - output delay
+   * - rasterizer, setup
+     - ``ras_valid``, ``ras_quad``, ``stp_valid``, ``stp_header``, ``stp_last``, ``stp_data``
+     - ``ras_ready``, ``stp_ready``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - launch, plane reads, releases
+     - ``lch_ready``, ``rd_req_valid``, ``rd_req_addr``, ``rel_valid``, ``rel_slot``
+     - ``lch_data``, ``lch_valid``, ``rd_req_ready``, ``rd_rsp_valid``, ``rd_rsp_data``
+     - ``clk``
+     - 625 ps
+     - 680 ps
+   * - export bus
+     - ``exp_in_data``, ``exp_in_ctl``
+     - ``exp_out_data``, ``exp_out_ctl``
+     - ``clk``
+     - 560 ps
+     - 560 ps
+   * - APB
+     - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - ``pclk``
+     - 5,000 ps
+     - 5,000 ps
+   * - scan chains 0 to 7
+     - ``scan_in[7:0]``
+     - ``scan_out[7:0]``
+     - ``clk``
+     - 625 ps
+     - 625 ps
+   * - scan chain 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+     - ``pclk``
+     - 5,000 ps
+     - 5,000 ps
+
+``scan_en`` and ``test_mode`` are held at 0 in the functional mode. ``rst_n`` and ``presetn`` are asynchronous. The
+wire from each to its first synchronizer stage is bounded to 1,250 ps and has no hold check. In the shift mode
+``test_mode`` is held at 1, and every other port gets half of the 10 ns period (5,000 ps) against the clock of the
+logic behind it, the reset pins included. ``scan_en`` switches between shift and capture, so it is timed against
+both clocks.
 
 Resets
 ------
@@ -23,9 +121,73 @@ Resets
   reservation, read and primitive in flight, so a core or source that kept its state would fall out of step.
 - ``presetn`` resets only the APB side and must be held for at least 8 ``pclk`` cycles. The core keeps running on its
   last configuration.
-- At power-up both resets are asserted together.
+- At power-up both resets are asserted together. They may be released in either order, but an APB access to a
+  core-domain register that meets the core reset ends with ``apb_pslverr`` and writes nothing.
 - Both resets are synchronized inside the block with two flops, so outputs react two edges after the pin. In
-  ``test_mode`` the synchronizers are bypassed.
+  ``test_mode`` the synchronizers are bypassed and the reset pins act on the flops directly.
+
+Scan
+----
+
+Every flop is a scan flop. The chains are stitched by location after placement, eight on ``clk`` and one on
+``pclk``, so their lengths change with each routed database. The scan flop has only an inverted output, so every
+stage inverts, and a chain of odd length returns its input inverted. In the shift mode ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 10 ns. The scan shift simulation of the ``signoff-1`` netlist passed on
+all nine chains.
+
+.. list-table:: Scan chains, ``signoff-1`` (to be replaced)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - ports
+     - flops
+     - output
+   * - 0
+     - ``clk``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,557
+     - inverted
+   * - 1
+     - ``clk``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 1,559
+     - inverted
+   * - 2
+     - ``clk``
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 1,558
+     - true
+   * - 3
+     - ``clk``
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 1,557
+     - inverted
+   * - 4
+     - ``clk``
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 1,557
+     - inverted
+   * - 5
+     - ``clk``
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 1,557
+     - inverted
+   * - 6
+     - ``clk``
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 1,557
+     - inverted
+   * - 7
+     - ``clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,555
+     - inverted
+   * - 8
+     - ``pclk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 80
+     - true
 
 Shader cores
 ------------
@@ -38,15 +200,158 @@ Shader cores
 - A core releases each warp exactly once, with the slot number from its descriptor. A release of a slot that is not
   reserved is ignored and reported in ``ERR_STATUS``.
 
-Physical views
---------------
+Pins
+----
 
-- The block is a flat macro with signal routing on M2 to M7 and its supply pins on M8 and M9 straps. The partition's
-  grid must connect on M9 or above.
-- Pins are placed from ``flow/pins/pwl.pins``: rasterizer, setup, APB, clocks, resets and test on the west edge, the
-  core interfaces on the east edge, the export bus entering on the south edge and leaving on the north edge within
-  the x range of the bank row.
+In ``signoff-1`` the block is 222.048 x 140.400 um, and the outline follows each synthesis. Signal pins are 0.24 um
+long at the minimum width of their layer, and alternate between two layers along each edge. They are spread evenly
+over their span and set on a track of their own layer, so the spacing varies a little. Positions are measured from the
+south end of the west and east edges and from the west end of the others.
+
+.. list-table:: Pins, ``signoff-1`` (to be replaced)
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers
+     - span
+     - spacing
+     - order
+   * - west
+     - 303
+     - M4, M6
+     - 2.364 to 138.012 um
+     - 0.45 um (0.90 um on one layer)
+     - APB, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``clk``, ``rst_n``,
+       rasterizer, setup
+   * - east
+     - 616
+     - M4, M6
+     - 2.268 to 138.128 um
+     - 0.22 um (0.44 um on one layer)
+     - core 0, core 1, ``lch_data``, core 2, core 3
+   * - south
+     - 272
+     - M5, M7
+     - 61.116 to 160.976 um
+     - 0.37 um (0.74 um on one layer)
+     - ``exp_in_data[127:0]``, ``exp_in_ctl``, ``exp_in_data[255:128]``
+   * - north
+     - 272
+     - M5, M7
+     - 61.116 to 160.976 um
+     - 0.37 um (0.74 um on one layer)
+     - ``exp_out_data[127:0]``, ``exp_out_ctl``, ``exp_out_data[255:128]``
+
+Buses run from bit 0 upward. Each core group on the east edge holds ``rel_valid``, ``rel_slot``, ``rd_req_valid``,
+``rd_req_ready``, ``rd_req_addr``, ``rd_rsp_valid``, ``rd_rsp_data``, ``lch_valid`` and ``lch_ready`` of its core. The
+clock pins are on the west edge on M6, ``clk`` at 48.656 um and ``pclk`` at 38.736 um in ``signoff-1``. The export
+pins face each other across the block, so the partition can run the bus straight through. The pin order file among the
+views lists every pin with its edge, layer and position.
+
+Supply
+------
+
+The block's supply pins are its M8 and M9 straps, 1.6 um wide at a 10.8 um pitch, ``VSS`` and ``VDD`` 0.4 um apart.
+The partition's grid must connect on M9 or above. The grid below M8 is being changed to add M6 straps under the M8
+straps and M7 straps under the M9 straps, which the deck's width and enclosure rules need. M8 and M9 stay as they are
+in the power grid script, so the straps keep their width, pitch and offset while their number and length follow
+the outline.
+
+.. list-table:: Supply straps, ``signoff-1`` (to be replaced)
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps per net
+     - first ``VSS`` strap
+     - first ``VDD`` strap
+     - extent
+   * - M9
+     - vertical
+     - 20
+     - x = 3.36 to 4.96 um
+     - x = 5.36 to 6.96 um
+     - y = 2.151 to 138.249 um
+   * - M8
+     - horizontal
+     - 13
+     - y = 3.36 to 4.96 um
+     - y = 5.36 to 6.96 um
+     - x = 2.160 to 219.888 um
+
+The specification allows 3% of static drop per rail, and the drops of the block and of the partition add. With an
+ideal supply on its 20 M9 pins per rail, the block's own drop in ``signoff-1`` was 1.06% on ``VDD`` (7.4 mV of
+0.7 V) and 1.03% on ``VSS`` (7.2 mV), worst at the even quad-buffer regfile. That leaves the partition 1.94% on
+``VDD`` and 1.97% on ``VSS`` up to the block's pins. These figures use 3.0 mW per attribute bank and 1.8 mW per
+regfile, which are estimates, and will be replaced once the new grid is routed.
+
+SRAM views
+----------
+
 - The two SRAM types have a typical timing view only, so every path through them carries an extra 5% derate and is an
-  estimate.
+  estimate. The block's Liberty models are written from the SRAMs' typical view at both corners.
 - The simulation models in ``rtl/models/`` hold the read data between reads. The regfile's read port is registered,
   and the launch unit relies on the held value.
+
+Views
+-----
+
+``make views`` writes the views to ``build/views`` from the final database in ``VIEWS_RESULTS`` (by default
+``build/flow/results/asap7/pwl/base``) and from its extraction. Every text view begins with a line that says it is
+generated and by what. The LEF, both Liberty files and the pin order are the release's views and are kept under
+``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - how it is built
+   * - layout
+     - ``pwl.gds``
+     - copy of ``6_final.gds``
+   * - abstract
+     - ``pwl.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with obstructions kept on M1 to M7 only. Each of those layers is
+       covered over the whole block, and the supply pins are exactly the grid's M8 and M9 straps, which the script
+       checks.
+   * - netlist
+     - ``pwl.v``
+     - copy of ``6_final.v``, without supply ports
+   * - timing models
+     - ``pwl_ss.lib``, ``pwl_ff.lib``
+     - ``write_timing_model`` in one session per corner, on the extraction, with ``VDD`` and ``VSS`` as supply pins
+   * - parasitics
+     - ``pwl_ss.spef``, ``pwl_ff.spef``
+     - copies of the flow's ``6_final.spef``, or of the files that ``VIEWS_SPEF_SS`` and ``VIEWS_SPEF_FF`` name. One
+       rule set serves both corners, so the two are equal. In ``signoff-1`` the flow's extraction and sign-off's
+       differed only in their date line.
+   * - constraints
+     - ``pwl_func.sdc``, ``pwl_shift.sdc``
+     - ``write_sdc`` after reading the block's constraints in each mode, with the port delays referred to a register
+       clock pin near the mean arrival, for flat timing with the netlist
+   * - pin order
+     - ``pwl.pins``
+     - the pins of the database by edge, with layer and position, checked against the pin order that the floorplan
+       was given
+
+The timing models are written from the constraints of the flow, in which ``scan_en`` and ``test_mode`` are free, so
+every port has its arcs in both modes. ``set_driving_cell`` is left out, because ``write_timing_model`` would count
+the clock port's driver into every arc (44 ps on the clock-to-output of ``apb_pready`` at SS in ``signoff-1``). With
+both corners loaded in one session the fast model would get the slow delays, so each corner has a session of its own.
+The models carry no on-chip variation derate, since ``write_timing_model`` leaves the session's derates out (the SS
+model came out the same with and without them). The partition's derates then apply to the block's delay arcs like any
+cell's, and its setup and hold arcs carry none.
+
+``make read-in`` reads the views as the partition would, with no edits. It checks that the ports of the netlist
+equal the pins of the LEF and of both Liberty files, with their directions, and that every input has a setup arc and
+every output a clock arc. It then builds a top that registers ``ras_valid`` and ``ras_ready`` on ``clk`` and
+``apb_psel`` and ``apb_pready`` on ``pclk``, reads it with the kit's technology and cell LEFs, floorplans it, places
+the macro and the registers, and times each register through the block's arcs at SS and FF, one corner per session.
+Any warning or error fails it, and so does a path that is missing or unconstrained. ``make read-in-bad-inputs`` shows
+it failing on a LEF with ``ras_valid`` renamed and on an SS model without the setup arc of ``ras_valid``.
+
+The netlist, SPEF and functional SDC of ``signoff-1`` were also read flat once in ``sta`` at SS, with no warning
+beyond the kit's own, and gave a worst setup slack of +31.3 ps, as in sign-off. Not checked yet: routing into the
+block's pins under the full-cover obstruction, merging the GDS at the partition, and flat timing at FF.

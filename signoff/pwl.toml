@@ -1,9 +1,9 @@
 include = "signoff/pwl.limits.toml"
 design = "design.json"
 
-# The flow's variant: base, or eco for the closing ECO on the routed base (make eco).
+# The flow's variant: eco, the closing ECO's database that is signed off, or base, the routed database before it.
 [vars]
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/asap7/pwl/base/1_2_yosys.v"

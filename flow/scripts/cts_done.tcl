@@ -6,9 +6,10 @@ estimate_parasitics -placement
 clock_balance::report_latencies "tree" clk
 clock_balance::report_hold "tree"
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of the nearest register that no clock gate drives, so the SRAM is clocked
-# with the registers around its pins.
+# The tree as built, kept for work on the steps below without building it again.
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+
+# The leaf net of the nearest register that no clock gate drives.
 proc nearest_free_leaf {block x y clock_net} {
     set best ""
     set best_distance 1e30
@@ -52,23 +53,11 @@ proc nearest_free_leaf {block x y clock_net} {
     return $best
 }
 
-foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin_name clock_net
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    lassign [$iterm getAvgXY] - x y
-    set leaf [nearest_free_leaf $block $x $y $clock_net]
-    if {$leaf eq ""} {
-        error "cts_done: no register leaf of $clock_net for $inst_name/$pin_name"
-    }
-    $iterm connect $leaf
-    puts "cts_done: $inst_name/$pin_name joins [$leaf getName]"
-}
-
 # GATED AND FREE BRANCHES
 # The tree builder puts the clock gates on its macro tree. Should the registers behind them come out late against
 # the free ones, the free branch is delayed at its root until the mean early arrivals at the fast corner agree.
 estimate_parasitics -placement
-set offset [clock_balance::report_latencies "sram" clk]
+set offset [clock_balance::report_latencies "tree" clk]
 set regs_net [$block findNet clk_regs]
 set loads {}
 foreach iterm [$regs_net getITerms] {
@@ -106,7 +95,13 @@ puts [format "cts_done: %d delay buffers at the free branch root, gated minus fr
 detailed_placement
 estimate_parasitics -placement
 clock_balance::report_latencies "balanced" clk
-clock_balance::report_hold "balanced"
+
+source [file join [file dirname [info script]] sram_clocks.tcl]
+source [file join [file dirname [info script]] port_clocks.tcl]
+source [file join [file dirname [info script]] scan_reorder.tcl]
+detailed_placement
+estimate_parasitics -placement
+clock_balance::report_latencies "taps" clk
 
 # TIMING REPAIR AFTER THE TREE
 # Port budgets count from the mean clock arrival, which exists only once the tree is built, so the SDC is read again
@@ -116,11 +111,10 @@ read_sdc $::env(PWL_SDC)
 estimate_parasitics -placement
 clock_balance::report_hold "sdc"
 
-# STATIC TEST CONTROLS
-# scan_en and test_mode change only between test phases and sign-off holds them by case analysis in both modes,
-# so their hold checks would only add repair buffers. Their setup paths stay timed, so the scan enable tree is
-# still built.
-set_false_path -hold -from [get_ports {scan_en test_mode}] ;# static between test phases
+# STATIC TEST CONTROL
+# test_mode changes only between test phases and sign-off holds it by case analysis in both modes, so its hold
+# checks would only add repair buffers. scan_en keeps its hold check, since the shift mode times it as an input.
+set_false_path -hold -from [get_ports test_mode] ;# static between test phases
 clock_balance::report_hold "static"
 
 # HOLD DELAY CELLS
@@ -130,6 +124,9 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing_helper
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 detailed_placement
+
+source [file join [file dirname [info script]] shift_hold.tcl]
+shift_hold::repair -placement
 check_placement -verbose
 estimate_parasitics -placement
 puts "cts_done: setup WNS [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\

@@ -26,6 +26,57 @@ dict for {master count} $counts {
 }
 puts "cts_report: hold cells total $total"
 
+# HOLD CELLS BY CLASS
+# Each hold cell is counted once, by the pin at the end of its chain and the source at its start: an SRAM input, a
+# path from an input port, a scan link (SI), the scan enable (SE), or another data pin.
+source [file join [file dirname [info script]] netlist_walk.tcl]
+set classes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+        continue
+    }
+    set sink $inst
+    set end ""
+    for {set hops 0} {$hops < 32 && $end eq ""} {incr hops} {
+        set net [[walk::output_iterm $sink] getNet]
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match hold* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            } else {
+                set end $iterm
+            }
+        }
+        if {$end eq "" && $next eq ""} {
+            break
+        }
+        if {$end eq ""} {
+            set sink $next
+        }
+    }
+    set from [walk::source [[walk::input_iterm $inst] getNet]]
+    if {$end eq ""} {
+        set class other
+    } elseif {[[[$end getInst] getMaster] isBlock]} {
+        set class sram
+    } elseif {[lindex $from 0] eq "bterm"} {
+        set class port
+    } elseif {[[$end getMTerm] getName] eq "SI"} {
+        set class scan_link
+    } elseif {[[$end getMTerm] getName] eq "SE"} {
+        set class scan_enable
+    } else {
+        set class data
+    }
+    dict incr classes $class
+}
+foreach class {sram port scan_link scan_enable data other} {
+    puts [format "cts_report: hold cells %-12s %6d" $class [expr {[dict exists $classes $class] ? [dict get $classes $class] : 0}]]
+}
+
 # SLACK BY CORNER
 foreach corner {slow fast} {
     foreach side {max min} {

@@ -3,6 +3,7 @@
 # The result is written as 6_1_fill.odb of the ECO variant, whose final report and GDS the flow then makes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
+set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -12,6 +13,27 @@ read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
+
+# MISSES
+# The shift-mode check switches the constraints, so it runs on its own and leaves the flow's constraints loaded.
+source [file join [file dirname [info script]] shift_hold.tcl]
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+shift_hold::enter
+set shift_misses [llength [shift_hold::misses 0.0]]
+shift_hold::leave
+puts [format "eco: %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps, %d shift-mode hold misses" \
+    $slew_misses $cap_misses $setup_worst $hold_worst $shift_misses]
+set clean [expr {$slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0 && $hold_worst >= 0 && $shift_misses == 0}]
+
+if {$clean} {
+    puts "eco: nothing to repair, the routed database is written unchanged"
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
 
 # REPAIR
 # Locations before the repair, to find the cells that it adds, resizes or moves.
@@ -26,19 +48,8 @@ repair_design -slew_margin 5 -cap_margin 5 -verbose
 repair_timing -setup -setup_margin 0 -verbose
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}] ;# delay cells, for hold only
 repair_timing -hold -hold_margin 5 -verbose
-
-# The flow's constraints give the reset pins no hold check, as in the functional mode. In the shift mode the
-# synchronizers are bypassed and both pins are timed inputs, so hold is repaired again with those constraints.
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) shift
-unset_path_exceptions -hold -from [get_ports {rst_n presetn}]
-read_sdc $::env(PWL_SDC)
-report_worst_slack -min
-repair_timing -hold -hold_margin 5 -verbose
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-unset ::env(SIGNOFF_MODE)
-unset_case_analysis [get_ports {scan_en test_mode}]
-read_sdc $::env(PWL_SDC)
+shift_hold::repair ""
 report_worst_slack -max
 report_worst_slack -min
 detailed_placement

@@ -1,3 +1,11 @@
+# SHIFT-MODE HOLD
+# The flow's repair above ran with the functional constraints. Hold under the shift constraints is checked again on
+# the global routes and repaired where the routes took it below the margin.
+source [file join [file dirname [info script]] shift_hold.tcl]
+global_route -start_incremental
+shift_hold::repair -global_routing
+global_route -end_incremental
+
 # CONGESTION MAP
 # The heat map is populated only when the router runs with the GUI's data source, so a batch run may find it empty.
 # The picture is then drawn from the route guides instead (congestion_picture.py).

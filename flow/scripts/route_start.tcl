@@ -5,3 +5,9 @@
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.15
+
+# SLEW MARGIN
+# In the first sign-off three clock-gate enable nets routed to 383.6 ps of slew against the 320 ps limit, 20% over,
+# where the placement estimate had passed them. The repair after global routing keeps 25% below the limits.
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN) 20

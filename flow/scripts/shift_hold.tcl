@@ -1,0 +1,96 @@
+# SHIFT-MODE HOLD
+# The flow's own constraints leave the reset pins without a hold check, since they are asynchronous in functional
+# operation. The shift mode times them as inputs, because test_mode takes them past the synchronizers. Hold is
+# therefore repaired a second time under the shift constraints. The functional exceptions on the reset pins are
+# taken off first: left in place, their one-period bound against the shift budget reads as a setup miss, and
+# repair_timing then refuses the hold repair (RSZ-0064). An endpoint that repair still leaves gets HB delay cells
+# ahead of its pin. With parasitics "" (after read_spef) the parasitics are left as they are.
+namespace eval shift_hold {
+    proc update {parasitics} {
+        if {$parasitics ne ""} {
+            estimate_parasitics $parasitics
+        }
+    }
+
+    proc enter {} {
+        unset_path_exceptions -from [get_ports {rst_n presetn}]
+        unset_path_exceptions -hold -from [get_ports test_mode]
+        set ::env(SIGNOFF_MODE) shift
+        read_sdc $::env(PWL_SDC)
+        set_propagated_clock [all_clocks]
+    }
+
+    proc leave {} {
+        unset ::env(SIGNOFF_MODE)
+        unset_case_analysis [get_ports test_mode]
+        read_sdc $::env(PWL_SDC)
+        set_propagated_clock [all_clocks]
+        set_false_path -hold -from [get_ports test_mode] ;# static between test phases
+    }
+
+    # Endpoints below the margin, as {pin slack} pairs, worst first.
+    proc misses {margin} {
+        set found {}
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                              -slack_max $margin] {
+            lappend found [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+        }
+        return $found
+    }
+
+    # Delay cells ahead of each listed register pin until its slack reaches the margin.
+    proc insert_delays {margin parasitics} {
+        set block [ord::get_db_block]
+        set inserted 0
+        for {set round 0} {$round < 6} {incr round} {
+            set ends [misses $margin]
+            if {![llength $ends]} {
+                break
+            }
+            foreach end $ends {
+                lassign $end pin_name slack
+                set pin [sta::find_pin $pin_name]
+                if {$pin eq "NULL" || $pin eq ""} {
+                    puts "shift_hold: $pin_name is a port, left to the report"
+                    continue
+                }
+                set net [get_nets -of_objects $pin]
+                set name shift_hold_$inserted
+                lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+                set dbu [$block getDbUnitsPerMicron]
+                insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_full_name $net] -load_pins $pin \
+                    -buffer_name $name -net_name ${name}_net -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                puts [format "shift_hold: %s %.1f ps, %s inserted" $pin_name $slack $name]
+                incr inserted
+            }
+            detailed_placement
+            update $parasitics
+        }
+        return $inserted
+    }
+
+    proc repair {parasitics} {
+        set margin $::env(HOLD_SLACK_MARGIN)
+        enter
+        update $parasitics
+        set before [misses $margin]
+        puts "shift_hold: [llength $before] endpoints below $margin ps in shift mode"
+        foreach end [lrange $before 0 9] {
+            puts [format "shift_hold:   %-50s %7.1f ps" {*}$end]
+        }
+        if {[llength $before]} {
+            unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+            repair_timing -hold -hold_margin $margin -verbose
+            detailed_placement
+            update $parasitics
+            set inserted [insert_delays $margin $parasitics]
+            set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+            puts "shift_hold: $inserted delay cells inserted by script"
+        }
+        set after [misses 0.0]
+        puts "shift_hold: [llength $after] endpoints below 0 ps in shift mode after repair"
+        leave
+        update $parasitics
+        return [llength $after]
+    }
+}

@@ -1,0 +1,151 @@
+read_db $::env(VIEWS_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set source [file tail $::env(VIEWS_ODB)]
+file mkdir $::env(VIEWS_DIR)/work
+
+# ABSTRACT
+set raw_lef $::env(VIEWS_DIR)/work/pwl_abstract.lef
+write_abstract_lef -bloat_occupied_layers $raw_lef
+set input [open $raw_lef]
+set lines [split [string trimright [read $input] \n] \n]
+close $input
+
+# The abstract covers every occupied layer, the Vt implants and the M8 and M9 straps too. Obstructions are kept
+# on the signal layers only, so that M8 and M9 carry nothing but the supply pins.
+set top_level [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set kept {}
+set in_obstruction 0
+set keep 1
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+        set keep 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+        set layer [$tech findLayer $name]
+        set level [$layer getRoutingLevel]
+        set keep [expr {[$layer getType] eq "ROUTING" && $level >= 1 && $level <= $top_level}]
+    }
+    if {$keep} {
+        lappend kept $line
+    }
+}
+
+# SUPPLY PINS
+# Each supply net must have a block pin, and the pin must come out as exactly the grid's strap shapes on M8 and M9.
+set supplies {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        lappend supplies [$net getName]
+    }
+}
+if {![llength $supplies]} {
+    error "views: the block has no supply nets"
+}
+
+set pin_layers {}
+set pin_shapes {}
+set pin ""
+foreach line $kept {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        continue
+    }
+    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+        set pin ""
+    } elseif {$pin in $supplies && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        dict lappend pin_layers $pin $layer
+    } elseif {$pin in $supplies && [regexp {^\s*RECT\s} $line]} {
+        dict incr pin_shapes $pin
+    }
+}
+foreach name $supplies {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "views: supply net $name has no block pin"
+    }
+    set straps 0
+    foreach bpin [$bterm getBPins] {
+        incr straps [llength [$bpin getBoxes]]
+    }
+    if {![dict exists $pin_layers $name] || [lsort [dict get $pin_layers $name]] ne {M8 M9}} {
+        error "views: supply pin $name is not on M8 and M9 in the abstract"
+    }
+    if {[dict get $pin_shapes $name] != $straps} {
+        error "views: supply pin $name has [dict get $pin_shapes $name] shapes in the abstract and $straps straps"
+    }
+    puts "views: $name pin on M8 and M9, $straps straps"
+}
+
+# PIN ORDER
+# Pins by edge, from the south end of the west and east edges and from the west end of the others, with the
+# position of each pin's center along its edge. The order must be the one that the floorplan was given.
+set die [$block getDieArea]
+set pins [dict create west {} east {} south {} north {}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set bpins [$bterm getBPins]
+    set boxes [[lindex $bpins 0] getBoxes]
+    if {[llength $bpins] != 1 || [llength $boxes] != 1} {
+        error "views: port [$bterm getName] has more than one pin shape"
+    }
+    set box [lindex $boxes 0]
+    set layer [[$box getTechLayer] getName]
+    if {[$box xMin] == [$die xMin]} {
+        set edge west
+    } elseif {[$box xMax] == [$die xMax]} {
+        set edge east
+    } elseif {[$box yMin] == [$die yMin]} {
+        set edge south
+    } elseif {[$box yMax] == [$die yMax]} {
+        set edge north
+    } else {
+        error "views: port [$bterm getName] is not on the die edge"
+    }
+    if {$edge in {west east}} {
+        set along [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    } else {
+        set along [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+    dict lappend pins $edge [list $along $layer [$bterm getName]]
+}
+
+set planned [dict create west {} east {} south {} north {}]
+set pin_file [open $::env(VIEWS_PINS)]
+while {[gets $pin_file line] >= 0} {
+    if {![regexp {^\s*(#|$)} $line]} {
+        lassign $line edge layer name
+        dict lappend planned $edge [list $layer $name]
+    }
+}
+close $pin_file
+
+set order {}
+foreach edge {west east south north} {
+    set placed {}
+    foreach pin [lsort -real -index 0 [dict get $pins $edge]] {
+        lassign $pin along layer name
+        lappend placed [list $layer $name]
+        lappend order [format "%s %s %s %.3f" $edge $layer $name $along]
+    }
+    if {$placed ne [dict get $planned $edge]} {
+        error "views: the $edge pins of $source differ from [file tail $::env(VIEWS_PINS)]"
+    }
+    puts "views: [llength $placed] pins on the $edge edge as planned"
+}
+
+# OUTPUT
+set output [open $::env(VIEWS_DIR)/pwl.lef w]
+puts $output "# Generated by flow/scripts/views_abstract.tcl with OpenROAD write_abstract_lef from $source"
+puts $output [join $kept \n]
+close $output
+
+set output [open $::env(VIEWS_DIR)/pwl.pins w]
+puts $output "# Generated by flow/scripts/views_abstract.tcl from the pins of $source"
+puts $output "# edge layer pin position (um), from the south end of the west and east edges, the west end of the others"
+puts $output [join $order \n]
+close $output
