@@ -17,29 +17,37 @@ ORFS = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_H
 	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
 	DONT_USE_CELLS="$(DONT_USE)" $(FLOW_ARGS)
 
+# STAGE RECORDS
+# ORFS rebuilds by file date, which a fresh checkout resets. Each stage below therefore keeps a digest of its inputs
+# in $(WORK)/stamps and calls ORFS only when that digest changes. STAGE_ADOPT=1 takes existing results that have no
+# digest yet as built from the current inputs.
+STAGE_INPUTS = $(PYTHON) scripts/stage_inputs.py --work $(WORK) --flow-home $(FLOW_HOME) $(if $(STAGE_ADOPT),--adopt) \
+	--var DONT_USE='$(DONT_USE)' --var FLOW_ARGS='$(FLOW_ARGS)' --var SETUP_LANES='$(SETUP_LANES)' \
+	--var ROUTE_CORES='$(ROUTE_CORES)'
+
 .PHONY: synth floorplan place cts route final signoff check-floorplan check-bad-inputs picture congestion \
 	final-picture eco clean
 
 synth:
-	$(ORFS) synth
+	$(STAGE_INPUTS) run synth -- $(ORFS) synth
 	$(PYTHON) flow/scripts/outline.py --netlist $(RESULTS)/1_2_yosys.v --out $(WORK)/outline.mk \
 		--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(CELL_LEFS))
 
 floorplan: synth
-	$(ORFS) floorplan
+	$(STAGE_INPUTS) run floorplan -- $(ORFS) floorplan
 
 place: floorplan
-	$(ORFS) place
+	$(STAGE_INPUTS) run place -- $(ORFS) place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
 
 cts: place
-	$(ORFS) cts
+	$(STAGE_INPUTS) run cts -- $(ORFS) cts
 
 route: cts
-	$(ORFS) route
+	$(STAGE_INPUTS) run route -- $(ORFS) route
 
 final: route
-	$(ORFS) final
+	$(STAGE_INPUTS) run final -- $(ORFS) final
 
 # SIGN-OFF
 # Sign-off first times the routed base alone, and the closing ECO repairs what is left on that run's parasitics.

@@ -142,8 +142,14 @@ Floorplan
 ---------
 
 The outline follows the synthesized netlist. ``flow/scripts/outline.py`` takes the standard-cell area with scan flops
-(9,270 um2) and the six macros (6,180 um2) and sizes a 1.6:1 core at 52% to whole rows: 217.7 x 136.1 um, in a die of
-222.0 x 140.4 um.
+and the six macros and sizes a 1.6:1 core at 52%. The core height is a multiple of 2.16 um (eight rows and 45 M4
+tracks) and the width a multiple of 0.432 um. Of the two heights on that grid nearest the ideal one, the script keeps
+the one whose utilization comes closer to 52%, so it snaps to the nearest step, up or down. One step changes the
+utilization by about 1.6 points here.
+
+The one-lane netlist (59,423 cells, 12,489 flops) has 8,926 um2 of standard cells with scan flops and 6,180 um2 of
+macros. The core comes out at 214.272 x 133.920 um at 52.6% (the step above gives 51.0%), in a die of 218.592 x
+138.240 um, 30,218 um2 against the specification's 31,176 um2. The two-lane netlist had a core of 217.7 x 136.1 um.
 
 - The four attribute banks (16.72 x 84.0 um) stand in one row in the middle, mirrored (MY) so that their pins face
   east, each with a channel on its pin side for its write staging register and its read-return slice. The channels
@@ -168,7 +174,10 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails on every row, M5 straps at a 5.4 um pitch that also cross the macros' M4 supply pins, and
-M8 and M9 straps 1.6 um wide at a 10.8 um pitch, which carry the block's supply pins. The macros are counted at 3.0 mW
+M8 and M9 straps 1.6 um wide at a 10.8 um pitch, which carry the block's supply pins. An M6 strap 0.288 um wide lies
+under each M8 strap and an M7 strap under each M9 strap, so that every via stack from M5 up lands on a strap of each
+layer it passes. The DRC deck limits M6 and M7 to 0.64 um and bars even multiples of their minimum width, and a stack
+straight from M5 to M8 left M6 and M7 pads as tall as the M8 strap. The straps take about 7% of the M6 and M7 tracks. The macros are counted at 3.0 mW
 per bank and 1.8 mW per regfile. The specification allows 3% static drop per rail, 21 mV of the 0.7 V typical
 supply at which the drop is judged.
 

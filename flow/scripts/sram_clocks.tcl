@@ -54,7 +54,9 @@ namespace eval sram_clocks {
 
 set sram_hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}]
 set sram_tap_buffer BUFx12_ASAP7_75t_L
-set sram_taps {}
+# The pins join their leaves first and the buffers go in after one update of the parasitics, since the resizer
+# refuses to edit a net whose parasitics went stale under it (EST-0104).
+set sram_leaves {}
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name clock_net
     set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -64,11 +66,20 @@ foreach entry $::sram_clock_pins {
         error "sram_clocks: no register leaf of $clock_net for $inst_name/$pin_name"
     }
     $iterm connect $leaf
+    lappend sram_leaves $leaf
+}
+estimate_parasitics -placement
+
+set sram_taps {}
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $::sram_clock_pins leaf $sram_leaves {
+    lassign $entry inst_name pin_name clock_net
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$iterm getAvgXY] - x y
     set index [llength $sram_taps]
-    set buffer_name sram_clock_tap_$index
-    insert_buffer -buffer_cell $sram_tap_buffer -net [$leaf getName] -load_pins [get_pins $inst_name/$pin_name] \
-        -buffer_name $buffer_name -net_name sram_clock_$index \
-        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    insert_buffer -buffer_cell $sram_tap_buffer -net [$leaf getName] -load_pins [sta::find_pin $inst_name/$pin_name] \
+        -buffer_name sram_clock_tap_$index -net_name sram_clock_$index \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
     lappend sram_taps [list $inst_name $pin_name [$buffer getName] $leaf 0]
 }
