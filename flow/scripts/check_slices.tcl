@@ -1,3 +1,11 @@
+# SUPPLY PINS
+# Two long-wire buffers of the placement repair came out with open supply pins (wire10190 and wire10191, found by
+# check_place). Inside the flow, where this file is a hook and the block is loaded, supply pins are connected
+# again before the database is written.
+if {[ord::get_db_block] ne "NULL"} {
+    global_connect
+}
+
 # SLICE CHECK
 # After repair and detailed placement, every scripted register must lie within 2 um of its site. The sites file is
 # written by slices.tcl; SLICE_SITES names another one.
