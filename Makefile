@@ -93,11 +93,15 @@ picture:
 		-rd lefs="$(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef $(CELL_LEFS))" \
 		-r flow/scripts/layout_picture.py
 
-# The global router's demand over the tracks of M2 to M7, per gcell, from the guides of the routed database
+# The global router's demand over the tracks of M2 to M7, and of M6 and M7 alone, per gcell, from the guides of the
+# routed database
 congestion:
 	GUIDE_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_CSV=$(WORK)/congestion.csv $(OPENROAD) -no_init -exit \
 		flow/scripts/route_congestion.tcl
 	$(PYTHON) flow/scripts/congestion_picture.py $(WORK)/congestion.csv $(WORK)/congestion.png
+	GUIDE_ODB=$(RESULTS)/5_1_grt.odb CONGESTION_CSV=$(WORK)/congestion_m6_m7.csv CONGESTION_LAYERS="M6 M7" \
+		$(OPENROAD) -no_init -exit flow/scripts/route_congestion.tcl
+	$(PYTHON) flow/scripts/congestion_picture.py $(WORK)/congestion_m6_m7.csv $(WORK)/congestion_m6_m7.png
 
 final-picture:
 	klayout -zz -rd gds=$(RESULTS)/6_final.gds -rd png=$(WORK)/final.png -rd width=900 -r flow/scripts/final_picture.py

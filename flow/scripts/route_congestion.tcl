@@ -1,5 +1,5 @@
-# Per-gcell routing demand from the global router's guides, as the share of the signal tracks on M2 to M7, written
-# for congestion_picture.py:
+# Per-gcell routing demand from the global router's guides, as the share of the signal tracks on M2 to M7 (or on the
+# layers in CONGESTION_LAYERS), written for congestion_picture.py:
 #   openroad -no_init -exit flow/scripts/route_congestion.tcl  (with GUIDE_ODB and CONGESTION_CSV set)
 set db [odb::dbDatabase_create]
 odb::read_db $db $::env(GUIDE_ODB)
@@ -29,8 +29,12 @@ set columns [expr {int(ceil(double([$die xMax]) / $gcell))}]
 set rows [expr {int(ceil(double([$die yMax]) / $gcell))}]
 
 # TRACK CAPACITY
+set layers {M2 M3 M4 M5 M6 M7}
+if {[info exists ::env(CONGESTION_LAYERS)]} {
+    set layers $::env(CONGESTION_LAYERS)
+}
 set capacity 0.0
-foreach name {M2 M3 M4 M5 M6 M7} {
+foreach name $layers {
     set capacity [expr {$capacity + double($gcell) / [[$tech findLayer $name] getPitch]}]
 }
 
@@ -38,7 +42,7 @@ foreach name {M2 M3 M4 M5 M6 M7} {
 array set demand {}
 foreach guide $guides {
     lassign $guide layer x0 y0 x1 y1
-    if {$layer eq "M1"} {
+    if {$layer ni $layers} {
         continue
     }
     for {set column [expr {$x0 / $gcell}]} {$column < min($columns, ($x1 + $gcell - 1) / $gcell)} {incr column} {
@@ -65,5 +69,5 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 }
 close $out
-puts [format "route_congestion: %d guides, gcell %.3f um, %d x %d gcells, peak %.1f%% of M2 to M7 tracks" \
-    [llength $guides] [expr {$gcell / double($dbu)}] $columns $rows $peak]
+puts [format "route_congestion: %d guides, gcell %.3f um, %d x %d gcells, peak %.1f%% of the %s tracks" \
+    [llength $guides] [expr {$gcell / double($dbu)}] $columns $rows $peak [join $layers ", "]]
