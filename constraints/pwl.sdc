@@ -67,11 +67,9 @@ if {$mode eq "shift"} {
         $shift_budget $shift_budget
     constrain_ports $core_clock $core_scan_in $core_scan_out $shift_budget $shift_budget
 
-    # The scan enable switches between shift and capture, so it is timed as an input here against both clocks.
-    set_input_delay {*}$core_clock -max $shift_budget [get_ports scan_en]
-    set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
-    set_input_delay {*}$apb_clock -max $shift_budget [get_ports scan_en] -add_delay
-    set_input_delay {*}$apb_clock -min 0 [get_ports scan_en] -add_delay
+    # The scan enable switches between shift and capture, so it is timed here as an input of the core clock. The
+    # 80 flops of the pclk chain see it through the clock crossing's one-period bound.
+    constrain_ports $core_clock [get_ports scan_en] {} $shift_budget $shift_budget
     constrain_ports $apb_clock \
         [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[8]}] \
         [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[8]}] \

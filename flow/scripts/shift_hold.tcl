@@ -23,7 +23,6 @@ namespace eval shift_hold {
     proc leave {} {
         unset ::env(SIGNOFF_MODE)
         unset_case_analysis [get_ports test_mode]
-        unset_input_delay -clock [get_clocks pclk] [get_ports scan_en]
         read_sdc $::env(PWL_SDC)
         set_propagated_clock [all_clocks]
         set_false_path -hold -from [get_ports test_mode] ;# static between test phases
