@@ -115,8 +115,32 @@ registers of the read path. The flow infers none.
 
 Scan is full. After floorplan the flow swaps every flop for the kit's scan flop, and after global placement it stitches
 eight chains on ``clk`` and one on ``pclk`` by location, never mixing clocks and never ending a chain on a synchronizer's
-first stage. The scan flop has only an inverted output, so the chains invert. The ``shift`` mode runs every clock at
-10 ns with ``scan_en`` and ``test_mode`` held at 1.
+first stage. The scan flop has only an inverted output, so the chains invert. Once the clock tree is built, the chains
+are stitched again along the tree (``flow/scripts/scan_reorder.tcl``), so that a scan link joins two flops on one leaf
+or on two leaves that hang from the same net, with the chain count, clocks, ports, lengths and synchronizer pairs kept.
+The ``shift`` mode runs every clock at 10 ns with ``test_mode`` held at 1. ``scan_en`` is timed there as an input of
+``clk`` with half the period on each side, so the scan enable tree has setup and hold checks. The pclk chain's 80 flops
+see it through the clock crossing's one-period bound.
+
+Clock tree
+----------
+
+The tree builder makes a register tree and a separate tree for the clock gates. Three steps follow it in
+``flow/scripts/cts_done.tcl``, each aimed at one class of hold cells that the first routed block needed
+(``runs/cts-3.rst`` gives the counts):
+
+- SRAM clock pins. The macros' Liberty views ask 50 ps of hold at every input. Each SRAM clock pin gets a buffer of
+  its own beside the pin, fed from the register tree at the lowest level at which every input of that clock meets
+  the hold margin plus 10 ps (``flow/scripts/sram_clocks.tcl``). The SRAM is then clocked ahead of its staging
+  registers by the macro's hold time less their clock-to-output delay, and no SRAM clock pin loads a register leaf.
+- Port registers. Input budgets count from the mean clock arrival, so a register behind an input port that is
+  clocked after the mean needs that much more hold delay. A leaf whose port registers come more than 8 ps after the
+  mean at the fast corner is fed from one buffer level higher (``flow/scripts/port_clocks.tcl``).
+- Scan links, by the reorder above.
+
+Hold is repaired after the tree under the flow's constraints and then again under the ``shift`` constraints
+(``flow/scripts/shift_hold.tcl``), where the reset pins are timed inputs; the same second repair runs after global
+routing. Delay cells are inserted by script at any endpoint that ``repair_timing`` leaves.
 
 Size and setup lanes
 --------------------
@@ -236,7 +260,9 @@ products beyond the binary32 range, invalid operations, NaNs, cancellation to ev
 The testbench was written from the interface specification without reading the RTL. Its twelve runs drive all ports
 with random backpressure, check every launched warp and descriptor, every plane-equation read, the register file and
 the error bits, and assert the read latency (exactly four for a conflict-free read, at most twelve for any) and the
-export latency on every cycle. The workload run prints the four rate figures.
+export latency on every cycle. The workload run prints the four rate figures. Its primitives carry 16 quads and four
+components each, so that quads, warps and setup run at their full rates together: with one setup lane a primitive of
+eight components takes 32 cycles, and the rasterizer would wait for setup.
 
 Mutation testing catches 29 of the 30 general mutants and all control mutants of the draw. The one survivor inverts
 bit 5 of the tile that the packer sends to the order table's issue port. The issue counters are read and incremented

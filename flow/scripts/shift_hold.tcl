@@ -1,10 +1,11 @@
 # SHIFT-MODE HOLD
 # The flow's own constraints leave the reset pins without a hold check, since they are asynchronous in functional
 # operation. The shift mode times them as inputs, because test_mode takes them past the synchronizers. Hold is
-# therefore repaired a second time under the shift constraints. The functional exceptions on the reset pins are
-# taken off first: left in place, their one-period bound against the shift budget reads as a setup miss, and
-# repair_timing then refuses the hold repair (RSZ-0064). An endpoint that repair still leaves gets HB delay cells
-# ahead of its pin. With parasitics "" (after read_spef) the parasitics are left as they are.
+# therefore checked a second time under the shift constraints, and each endpoint below the margin gets HB delay
+# cells ahead of its own pin. repair_timing is not used here: it put a 100 ps cell on rst_n itself, ahead of the
+# whole reset tree, where the functional one-period bound on the reset pins then missed by 102 ps. The functional
+# exceptions on the reset pins are taken off while the shift constraints are loaded. With parasitics "" (after
+# read_spef) the parasitics are left as they are.
 namespace eval shift_hold {
     proc update {parasitics} {
         if {$parasitics ne ""} {
@@ -80,9 +81,6 @@ namespace eval shift_hold {
         }
         if {[llength $before]} {
             unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-            repair_timing -hold -hold_margin $margin -verbose
-            detailed_placement
-            update $parasitics
             set inserted [insert_delays $margin $parasitics]
             set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
             puts "shift_hold: $inserted delay cells inserted by script"
