@@ -29,12 +29,19 @@ namespace eval shift_hold {
         set_false_path -hold -from [get_ports test_mode] ;# static between test phases
     }
 
-    # Endpoints below the margin, as {pin slack} pairs, worst first.
+    # Endpoints below the margin, as {pin slack} pairs, worst first. Between 0 and the margin only paths from the
+    # reset pins count, which no other repair sees. Any other endpoint there passed the flow's own repair, and a
+    # delay cell on it can cost setup in the functional mode.
     proc misses {margin} {
         set found {}
         foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
                               -slack_max $margin] {
-            lappend found [list [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+            set slack [sta::time_sta_ui [$path_end slack]]
+            set start [get_full_name [get_property $path_end startpoint]]
+            if {$slack >= 0.0 && $start ni {rst_n presetn}} {
+                continue
+            }
+            lappend found [list [get_full_name [$path_end pin]] $slack]
         }
         return $found
     }
