@@ -104,3 +104,19 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - n/a
      - not rerouted
      - not measured
+   * - `cts-3 <cts-3.rst>`_, one setup lane, new grid (64e4903)
+     - clock tree and repair
+     - -68.5 (two shift-mode cells on functional endpoints)
+     - n/a
+     - +5.0
+     - n/a
+     - not routed
+     - not measured (689 hold cells, 4,129 in cts-2 run B)
+   * - `route-3 <route-3.rst>`_, global route (b8f97c5 hooks)
+     - global route and repair
+     - +0.4
+     - 0.0
+     - +5.0 (flow); 0 shift-mode misses
+     - 0
+     - not routed
+     - 15777 after the tree (55%)
