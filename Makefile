@@ -168,3 +168,4 @@ four-state:
 	$(PYTHON) scripts/four_state.py --odb $(SCAN_ODB) --work build/scan/four_state $(FOUR_STATE_ARGS)
 
 include flow/views.mk
+include flow/picture.mk
