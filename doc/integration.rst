@@ -4,23 +4,27 @@ Integration notes
 These notes are for the partition that instantiates ``pwl``. The interface specification gives the behaviour at the
 ports; what follows is what the partition must provide around the block, and how it reads the block's views.
 
-Measured figures below come from the routed database of the first whole sign-off run (``signoff-1``), and each table
-or paragraph that holds them names that run. They will be replaced when the views are built from the next routed
-database. Everything else is fixed by the constraints, the pin order and the power grid script.
+The design has one setup lane. The outline, the pins, the supply straps and the scan chains below were read from the
+global route database (``5_1_grt.odb``) of the third route (``route-3``), in which they are final. The insertion
+delays, the IR drop and the figures of the Liberty models and the other views are still those of the first whole
+sign-off run (``signoff-1``), which had two setup lanes, a larger outline and a grid without M6 and M7 straps. Each
+of them names ``signoff-1`` and will be replaced from the final routed database of the ``route-3`` run. Everything
+else is fixed by the constraints, the pin order and the power grid script.
 
 Clocks
 ------
 
 - ``clk`` is the partition's core clock at 800 MHz. ``pclk`` is the APB clock at 100 MHz and has no phase relation to
   ``clk``. The block needs no other clock.
-- In scan shift every clock runs at 10 ns, with ``scan_en`` and ``test_mode`` at 1.
+- In scan shift both clocks run at 10 ns and ``test_mode`` is held at 1. ``scan_en`` is 1 while the chains shift and
+  0 for capture.
 - Port budgets count from the mean clock arrival at the block's registers. The partition's tree must therefore
   deliver ``clk`` to the block pin earlier than to its own registers on the other side of a port, by about the mean
   insertion delay below. On the ``signoff-1`` views the read-in check, which times with an ideal clock at its
   registers, sees the hold of ``ras_valid`` miss by 134 ps at SS and 111 ps at FF, because the block's hold arc
-  includes its insertion delay.
+  includes its insertion delay. These two figures are to be replaced with those of the ``route-3`` views.
 
-.. list-table:: Insertion delay from the block pin, ``signoff-1`` (to be replaced)
+.. list-table:: Insertion delay from the block pin, ``signoff-1`` (to be replaced from the final ``route-3`` database)
    :header-rows: 1
 
    * - clock
@@ -51,8 +55,8 @@ Clocks
 
 The earliest and latest sinks are the rising-edge clock tree arcs of the Liberty models, and the mean is taken over
 the register clock pins as the port budgets count it. All are measured from an ideal edge at the pin. Behind the
-port driver of the constraints (``BUFx2_ASAP7_75t_R``) sign-off measured a mean of 395.8 ps at SS and 225.4 ps at FF
-for ``clk``, so the partition should take the edge at the pin from its own tree.
+port driver of the constraints (``BUFx2_ASAP7_75t_R``) sign-off of ``signoff-1`` measured a mean of 395.8 ps at SS
+and 225.4 ps at FF for ``clk``, so the partition should take the edge at the pin from its own tree.
 
 Port budgets
 ------------
@@ -109,8 +113,9 @@ minimum delay is 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every output 
 ``scan_en`` and ``test_mode`` are held at 0 in the functional mode. ``rst_n`` and ``presetn`` are asynchronous. The
 wire from each to its first synchronizer stage is bounded to 1,250 ps and has no hold check. In the shift mode
 ``test_mode`` is held at 1, and every other port gets half of the 10 ns period (5,000 ps) against the clock of the
-logic behind it, the reset pins included. ``scan_en`` switches between shift and capture, so it is timed against
-both clocks.
+logic behind it, the reset pins included. ``scan_en`` switches between shift and capture and is not held, so it is
+timed as an input of ``clk`` with the same 5,000 ps. The 80 flops of the ``pclk`` chain see it through the bound of
+one core period on the clock crossings, which is 10 ns in this mode.
 
 Resets
 ------
@@ -129,13 +134,19 @@ Resets
 Scan
 ----
 
-Every flop is a scan flop. The chains are stitched by location after placement, eight on ``clk`` and one on
-``pclk``, so their lengths change with each routed database. The scan flop has only an inverted output, so every
-stage inverts, and a chain of odd length returns its input inverted. In the shift mode ``scan_en`` and
-``test_mode`` are 1 and both clocks run at 10 ns. The scan shift simulation of the ``signoff-1`` netlist passed on
-all nine chains.
+Every flop is a scan flop. The chains are stitched by location after placement, eight on ``clk`` and one on ``pclk``.
+After the clock tree is built they are stitched again in the order of its leaves, so that most links join two flops
+on one leaf. The count, clocks and ports of the chains stay as first stitched, and each clock's flops are split into
+chains whose lengths differ by one flop at most, but the lengths change with each routed database. The scan flop has
+only an inverted output and the chains hold no inverter, so every stage inverts, and a chain of odd length returns
+its input inverted. In the shift mode ``test_mode`` is held at 1, and ``scan_en`` is timed as an input (see Port
+budgets). The scan shift simulation of the ``signoff-1`` netlist, with its chains as stitched after placement, passed
+on all nine chains.
 
-.. list-table:: Scan chains, ``signoff-1`` (to be replaced)
+All 12,489 scan flops of ``route-3`` are on a chain. Their 12,489 ``SE`` pins and the ``SE`` pins of the 272 clock
+gates are driven from ``scan_en`` through repeaters, with no inversion.
+
+.. list-table:: Scan chains, ``route-3`` (global route)
    :header-rows: 1
 
    * - chain
@@ -146,42 +157,42 @@ all nine chains.
    * - 0
      - ``clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 1,557
-     - inverted
+     - 1,552
+     - true
    * - 1
      - ``clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 1,559
+     - 1,551
      - inverted
    * - 2
      - ``clk``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 1,558
-     - true
+     - 1,551
+     - inverted
    * - 3
      - ``clk``
      - ``scan_in[3]``, ``scan_out[3]``
-     - 1,557
+     - 1,551
      - inverted
    * - 4
      - ``clk``
      - ``scan_in[4]``, ``scan_out[4]``
-     - 1,557
+     - 1,551
      - inverted
    * - 5
      - ``clk``
      - ``scan_in[5]``, ``scan_out[5]``
-     - 1,557
+     - 1,551
      - inverted
    * - 6
      - ``clk``
      - ``scan_in[6]``, ``scan_out[6]``
-     - 1,557
+     - 1,551
      - inverted
    * - 7
      - ``clk``
      - ``scan_in[7]``, ``scan_out[7]``
-     - 1,555
+     - 1,551
      - inverted
    * - 8
      - ``pclk``
@@ -203,12 +214,13 @@ Shader cores
 Pins
 ----
 
-In ``signoff-1`` the block is 222.048 x 140.400 um, and the outline follows each synthesis. Signal pins are 0.24 um
-long at the minimum width of their layer, and alternate between two layers along each edge. They are spread evenly
-over their span and set on a track of their own layer, so the spacing varies a little. Positions are measured from the
-south end of the west and east edges and from the west end of the others.
+In ``route-3`` the die is 218.592 x 138.240 um and the core spans 2.160 to 216.432 um in x and 2.160 to 136.080 um in
+y. The outline follows each synthesis. Signal pins are 0.24 um long at the minimum width of their layer, and
+alternate between two layers along each edge. They are spread evenly over their span and set on a track of their own
+layer, so the spacing varies a little. Positions are measured from the south end of the west and east edges and from
+the west end of the others.
 
-.. list-table:: Pins, ``signoff-1`` (to be replaced)
+.. list-table:: Pins, ``route-3`` (global route)
    :header-rows: 1
 
    * - edge
@@ -220,71 +232,96 @@ south end of the west and east edges and from the west end of the others.
    * - west
      - 303
      - M4, M6
-     - 2.364 to 138.012 um
-     - 0.45 um (0.90 um on one layer)
+     - 2.364 to 135.852 um
+     - 0.44 um (0.88 um on one layer)
      - APB, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``clk``, ``rst_n``,
        rasterizer, setup
    * - east
      - 616
      - M4, M6
-     - 2.268 to 138.128 um
-     - 0.22 um (0.44 um on one layer)
+     - 2.268 to 135.952 um
+     - 0.22 um (0.43 um on one layer)
      - core 0, core 1, ``lch_data``, core 2, core 3
    * - south
      - 272
      - M5, M7
-     - 61.116 to 160.976 um
+     - 59.388 to 159.248 um
      - 0.37 um (0.74 um on one layer)
      - ``exp_in_data[127:0]``, ``exp_in_ctl``, ``exp_in_data[255:128]``
    * - north
      - 272
      - M5, M7
-     - 61.116 to 160.976 um
+     - 59.388 to 159.248 um
      - 0.37 um (0.74 um on one layer)
      - ``exp_out_data[127:0]``, ``exp_out_ctl``, ``exp_out_data[255:128]``
 
 Buses run from bit 0 upward. Each core group on the east edge holds ``rel_valid``, ``rel_slot``, ``rd_req_valid``,
-``rd_req_ready``, ``rd_req_addr``, ``rd_rsp_valid``, ``rd_rsp_data``, ``lch_valid`` and ``lch_ready`` of its core. The
-clock pins are on the west edge on M6, ``clk`` at 48.656 um and ``pclk`` at 38.736 um in ``signoff-1``. The export
-pins face each other across the block, so the partition can run the bus straight through. The pin order file among the
-views lists every pin with its edge, layer and position.
+``rd_req_ready``, ``rd_req_addr``, ``rd_rsp_valid``, ``rd_rsp_data``, ``lch_valid`` and ``lch_ready`` of its core.
+The clock pins are on the west edge on M6, ``clk`` at 47.888 um and ``pclk`` at 38.160 um in ``route-3``. Each export
+output pin has the x and the layer of its input pin on the opposite edge, so the partition can run the bus straight
+through. The pin order file among the views lists every pin with its edge, layer and position.
 
 Supply
 ------
 
-The block's supply pins are its M8 and M9 straps, 1.6 um wide at a 10.8 um pitch, ``VSS`` and ``VDD`` 0.4 um apart.
-The partition's grid must connect on M9 or above. The grid below M8 is being changed to add M6 straps under the M8
-straps and M7 straps under the M9 straps, which the deck's width and enclosure rules need. M8 and M9 stay as they are
-in the power grid script, so the straps keep their width, pitch and offset while their number and length follow
-the outline.
+The block's supply pins are its M8 and M9 straps, and the partition's grid must connect on M9 or above. An M6 strap
+runs under each M8 strap and an M7 strap under each M9 strap, so that every via stack from M5 lands on straps as the
+deck's width and enclosure rules need. The M6 and M7 straps are covered by the block's obstructions and are not pins.
 
-.. list-table:: Supply straps, ``signoff-1`` (to be replaced)
+The power grid script gives all four layers a pitch of 10.8 um. The M8 and M9 straps are 1.6 um wide and the M6 and
+M7 straps 0.288 um. The center line of the first ``VSS`` strap is 2.0 um from the core edge on M8 and M9 and
+2.656 um on M6 and M7, and each ``VDD`` strap lies 2.0 um beyond its ``VSS`` strap. An M6 or M7 strap therefore
+runs along the upper or east edge of the strap above it. The number and length of the straps follow the outline.
+
+.. list-table:: Supply straps, ``route-3`` (global route)
    :header-rows: 1
 
    * - layer
      - direction
+     - width
      - straps per net
      - first ``VSS`` strap
      - first ``VDD`` strap
      - extent
    * - M9
      - vertical
+     - 1.600 um
      - 20
-     - x = 3.36 to 4.96 um
-     - x = 5.36 to 6.96 um
-     - y = 2.151 to 138.249 um
+     - x = 3.360 to 4.960 um
+     - x = 5.360 to 6.960 um
+     - y = 2.151 to 136.089 um
    * - M8
      - horizontal
+     - 1.600 um
      - 13
-     - y = 3.36 to 4.96 um
-     - y = 5.36 to 6.96 um
-     - x = 2.160 to 219.888 um
+     - y = 3.360 to 4.960 um
+     - y = 5.360 to 6.960 um
+     - x = 2.160 to 216.432 um
+   * - M7
+     - vertical
+     - 0.288 um
+     - 20
+     - x = 4.672 to 4.960 um
+     - x = 6.672 to 6.960 um
+     - y = 3.360 to 134.560 um (``VSS``), 5.360 to 136.560 um (``VDD``)
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 13 (``VSS``), 12 (``VDD``)
+     - y = 4.672 to 4.960 um
+     - y = 6.672 to 6.960 um
+     - x = 2.400 to 213.120 um (``VSS``), 2.592 to 213.312 um (``VDD``)
 
-The specification allows 3% of static drop per rail, and the drops of the block and of the partition add. With an
-ideal supply on its 20 M9 pins per rail, the block's own drop in ``signoff-1`` was 1.06% on ``VDD`` (7.4 mV of
-0.7 V) and 1.03% on ``VSS`` (7.2 mV), worst at the even quad-buffer regfile. That leaves the partition 1.94% on
-``VDD`` and 1.97% on ``VSS`` up to the block's pins. These figures use 3.0 mW per attribute bank and 1.8 mW per
-regfile, which are estimates, and will be replaced once the new grid is routed.
+Each M7 strap ends at the outermost M8 straps of its net, and each M6 strap at the outermost M5 straps of its net.
+The top ``VDD`` strap on M8 (y = 134.960 to 136.560 um) has no M6 strap under it, because that strap would lie at
+y = 136.272 to 136.560 um, beyond the core edge at 136.080 um.
+
+The specification allows 3% of static drop per rail, and the drops of the block and of the partition add. The
+drop figures that follow are from ``signoff-1``, on the earlier grid without M6 and M7 straps, and are to be replaced
+from the final routed database of ``route-3``. With an ideal supply on its 20 M9 pins per rail, the block's own drop in
+``signoff-1`` was 1.06% on ``VDD`` (7.4 mV of 0.7 V) and 1.03% on ``VSS`` (7.2 mV), worst at the even quad-buffer
+regfile. That leaves the partition 1.94% on ``VDD`` and 1.97% on ``VSS`` up to the block's pins. These figures use
+3.0 mW per attribute bank and 1.8 mW per regfile, which are estimates.
 
 SRAM views
 ----------
@@ -341,8 +378,9 @@ every port has its arcs in both modes. ``set_driving_cell`` is left out, because
 the clock port's driver into every arc (44 ps on the clock-to-output of ``apb_pready`` at SS in ``signoff-1``). With
 both corners loaded in one session the fast model would get the slow delays, so each corner has a session of its own.
 The models carry no on-chip variation derate, since ``write_timing_model`` leaves the session's derates out (the SS
-model came out the same with and without them). The partition's derates then apply to the block's delay arcs like any
-cell's, and its setup and hold arcs carry none.
+model of ``signoff-1`` came out the same with and without them). The partition's derates then apply to the block's
+delay arcs like any cell's, and its setup and hold arcs carry none. The figures of the models in this section are from
+``signoff-1`` and are to be replaced with those of the views built from the final routed database of ``route-3``.
 
 ``make read-in`` reads the views as the partition would, with no edits. It checks that the ports of the netlist
 equal the pins of the LEF and of both Liberty files, with their directions, and that every input has a setup arc and
