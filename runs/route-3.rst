@@ -38,3 +38,26 @@ the M6 bands, and M7 carries little.
 
 .. image:: route-3-congestion-m6-m7.png
    :width: 500
+
+Detailed route and final report
+-------------------------------
+
+The detailed route ran on 12 threads and converged in seven passes, 2 h 33 min (9,205 s), 30.7 GB at its peak::
+
+    Completing 100% with 13959 violations.
+    Completing 100% with 2176 violations.
+    Completing 100% with 1471 violations.
+    Completing 100% with 34 violations.
+    Completing 100% with 2 violations.
+    Completing 100% with 2 violations.
+    Completing 100% with 0 violations.
+    Total wire length = 569756 um.
+
+The first pass left 13,959 violations, against 21,089 on the two-lane block with the old grid (route-2). The flow's
+final report, on its own extraction, gives ``worst slack max 9.46`` and ``tns max 0.00``.
+
+The stages of this run were driven one by one (ORFS ``do-`` targets) in a clone of the repository, because changes
+to the constraints during the run would otherwise have made ORFS redo synthesis by file date. The clone was at
+64e4903 for the tree, at b8f97c5 from global routing on, and the scripts that these stages read did not change after
+b8f97c5. The tree's shift-mode step changed in b8f97c5 (see cts-3), so ``make`` at a later commit builds a tree without
+the two extra delay cells, and its database will differ from this one.

@@ -70,3 +70,21 @@ reason = "request held in the pclk domain, captured through a clock gate enabled
 scheme = "qualified"
 from = ["u_cdc_handshake.rsp_rdata*", "u_cdc_handshake.rsp_err*"]
 reason = "response held in the clk domain, read once the synchronized acknowledge toggle matches the request"
+
+# HAND-OFF VIEWS
+# make views writes them from the signed database, and views/ keeps the released copies.
+[[rebuilt]]
+committed = "views/pwl.lef"
+built = "build/views/pwl.lef"
+
+[[rebuilt]]
+committed = "views/pwl_ss.lib"
+built = "build/views/pwl_ss.lib"
+
+[[rebuilt]]
+committed = "views/pwl_ff.lib"
+built = "build/views/pwl_ff.lib"
+
+[[rebuilt]]
+committed = "views/pwl.pins"
+built = "build/views/pwl.pins"
