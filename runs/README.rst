@@ -120,3 +120,19 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - not routed
      - 15777 after the tree (55%)
+   * - `route-3 <route-3.rst>`_, detailed route
+     - detailed route, fill, final report
+     - +9.5 (flow's extraction)
+     - 0.0
+     - not measured
+     - n/a
+     - 0 router violations after 7 passes
+     - 15867 after global route (55%)
+   * - `signoff-2 <signoff-2.rst>`_, route-3's database, f42b521
+     - whole sign-off, both modes, SS/TT/FF
+     - +9.5
+     - 0.0
+     - +0.36
+     - n/a
+     - 0 deck markers; SIGNOFF PASS
+     - cells 9548, die 30218
