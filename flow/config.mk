@@ -33,7 +33,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired to 10 ps. At 5 ps the routed block signed off with 0.36 ps (signoff-2, the estimate after global
+# route against the extraction), and a parent's flat timing reads hold inside a block a few ps worse than the block
+# alone.
+export HOLD_SLACK_MARGIN = 10
 
 # FLOORPLAN
 # The outline follows the synthesized netlist: outline.py writes DIE_AREA and CORE_AREA after synthesis.

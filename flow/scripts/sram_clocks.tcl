@@ -52,7 +52,9 @@ namespace eval sram_clocks {
     }
 }
 
-set sram_hold_target [expr {$::env(HOLD_SLACK_MARGIN) + 10.0}]
+# 15 ps, as the tree of cts-3 was designed. A higher target climbs the taps further up the trunk; hold repair
+# covers the rest of the flow's margin.
+set sram_hold_target 15.0
 set sram_tap_buffer BUFx12_ASAP7_75t_L
 # The pins join their leaves first and the buffers go in after one update of the parasitics, since the resizer
 # refuses to edit a net whose parasitics went stale under it (EST-0104).
