@@ -1,6 +1,13 @@
 # Closing ECO on the routed block. Reads the final database with the sign-off run's parasitics (ECO_SPEF_DIR holds
-# SS.spef and FF.spef), repairs slew, capacitance and timing, and routes only the nets that the repair touched.
+# SS.spef and FF.spef) and repairs what they show in two steps:
+# 1. Functional hold misses alone are repaired without routing, by swapping cells on each failing path to a slower
+#    flavor of the same footprint and pins (SLVT to LVT, LVT to RVT), while setup stays met.
+# 2. Whatever is left (slew, capacitance, setup, shift-mode hold, hold that no swap reaches) is repaired with new and
+#    resized cells, and the nets on changed cells are routed again. The router's first pass then visits the whole
+#    block: in eco-2, 15 changed cells and 30 nets had it at 20% after 18 minutes on 4 threads and 19 GB.
 # The result is written as 6_1_fill.odb of the ECO variant, whose final report and GDS the flow then makes.
+# ECO_HOLD_FLOOR (ps, default 0) raises the hold slack below which an endpoint counts as a miss; a run record uses it
+# to exercise the repair on a database that has no miss.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set ::clock_tree_built 1
@@ -24,15 +31,104 @@ set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 shift_hold::enter
 set shift_misses [llength [shift_hold::misses 0.0]]
 shift_hold::leave
-puts [format "eco: %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps, %d shift-mode hold misses" \
-    $slew_misses $cap_misses $setup_worst $hold_worst $shift_misses]
-set clean [expr {$slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0 && $hold_worst >= 0 && $shift_misses == 0}]
+set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? double($::env(ECO_HOLD_FLOOR)) : 0.0}]
+puts [format "eco: %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps (floor %.1f), %d shift-mode hold misses" \
+    $slew_misses $cap_misses $setup_worst $hold_worst $hold_floor $shift_misses]
+set others_clean [expr {$slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0 && $shift_misses == 0}]
 
-if {$clean} {
+if {$others_clean && $hold_worst >= $hold_floor} {
     puts "eco: nothing to repair, the routed database is written unchanged"
     orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
     orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit
+}
+
+# HOLD BY FLAVOR
+# The three flavors of a cell share one footprint and pin layout, so a swap changes no wire. Each round takes the
+# endpoints below the target, and tries the cells of each one's worst path from its start, one at a time: a swap
+# stands if the endpoint's hold slack rose and the worst setup slack stayed at or above 0, and is undone otherwise.
+# The endpoint's own register is left alone, since its flavor sets its hold time.
+namespace eval eco_flavor {
+    proc slower {master} {
+        if {[regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavor]} {
+            return $base[dict get {SL L L R} $flavor]
+        }
+        return ""
+    }
+
+    proc repair_hold {target} {
+        set swaps {}
+        set tried [dict create]
+        for {set round 0} {$round < 8} {incr round} {
+            set path_ends [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                               -slack_max $target]
+            if {![llength $path_ends]} {
+                break
+            }
+            # Path ends do not outlive a timing update (a swap crashed on one), so each one's endpoint and cells are
+            # read out first.
+            set jobs {}
+            foreach path_end $path_ends {
+                set end_pin [$path_end pin]
+                set end_inst [get_full_name [$end_pin instance]]
+                set cells {}
+                foreach point [get_property $path_end points] {
+                    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+                    if {[llength $cell] && [get_full_name $cell] ne $end_inst && [get_full_name $cell] ni $cells} {
+                        lappend cells [get_full_name $cell]
+                    }
+                }
+                lappend jobs [list [get_full_name $end_pin] $cells]
+            }
+            set progress 0
+            foreach job $jobs {
+                lassign $job end_name cells
+                set end_pin [sta::find_pin $end_name] ;# names hold brackets, so no pattern lookup
+                foreach name $cells {
+                    if {[get_property $end_pin slack_min] >= $target} {
+                        break
+                    }
+                    set cell [sta::find_instance $name]
+                    set master [get_property $cell ref_name]
+                    set new [slower $master]
+                    if {$new eq "" || [dict exists $tried $name,$new]} {
+                        continue
+                    }
+                    dict set tried $name,$new 1
+                    set hold_before [get_property $end_pin slack_min]
+                    replace_cell $cell $new
+                    set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+                    set hold_after [get_property $end_pin slack_min]
+                    if {$hold_after > $hold_before && $setup_after >= 0.0} {
+                        lappend swaps [list $name $master $new]
+                        puts [format "eco: %s %s -> %s, hold at %s %.2f -> %.2f ps, worst setup %.1f ps" \
+                                  $name $master $new $end_name $hold_before $hold_after $setup_after]
+                        incr progress
+                    } else {
+                        replace_cell $cell $master
+                    }
+                }
+            }
+            if {!$progress} {
+                break
+            }
+        }
+        return $swaps
+    }
+}
+
+if {$others_clean} {
+    set hold_target [expr {$hold_floor + 2.0}]
+    set swaps [eco_flavor::repair_hold $hold_target]
+    set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "eco: %d flavor swaps, hold %.1f ps, setup %.1f ps" [llength $swaps] $hold_worst $setup_worst]
+    if {$hold_worst >= $hold_floor && $setup_worst >= 0} {
+        puts "eco: hold repaired by flavor swaps alone, no wire changed"
+        orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+        orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+        exit
+    }
 }
 
 # REPAIR
