@@ -27,8 +27,8 @@ The detailed route of those 30 nets then did what eco-1's did with 822: pin acce
         elapsed time = 00:17:41, memory = 19371.42 (MB).
 
 The run was stopped there, at 25 GB, so as not to run beside the next whole run's detailed route. The cost of a
-routed ECO does not follow the number of changed nets: on this block it is a full first pass of the router, about
-1.5 hours on 4 threads.
+routed ECO does not follow the number of changed nets: on this block it is a full first pass of the router, which at
+that rate would have taken about 1.5 hours on 4 threads (a projection; the pass did not finish).
 
 Run B: hold by flavor swap
 --------------------------
@@ -75,6 +75,6 @@ The whole session took 4 minutes 19 seconds. The two sign-off endpoints at +0.36
      - 4:19 in all, no routing
 
 What was not run: run B's database was not taken through the final report, GDS and sign-off, so its DRC and LVS
-were not checked here; the swap leaves every wire and pin shape where it was. The first run, whose first try
-crashed, read a path end after a swap had updated the timing (signal 11); the script now reads every path's cells
+were not checked here; the swap leaves every wire and pin shape where it was. Run B's first try crashed (signal 11)
+after its first swap, reading a path end that the timing update had freed; the script now reads every path's cells
 before it swaps.
