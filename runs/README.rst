@@ -136,3 +136,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - n/a
      - 0 deck markers; SIGNOFF PASS
      - cells 9548, die 30218
+   * - `eco-2 <eco-2.rst>`_, route-3's database with signoff-2's parasitics
+     - closing ECO: routed repair (A, stopped) and flavor swaps (B)
+     - +9.5
+     - 0.0
+     - A: +5.2 before the reroute; B: +3.8 with 12 swaps and no routing
+     - n/a
+     - A: stopped at 20% of the router's first pass after 18 minutes; B: no wire changed
+     - not measured
