@@ -335,7 +335,8 @@ Views
 -----
 
 ``make views`` writes the views to ``build/views`` from the final database in ``VIEWS_RESULTS`` (by default
-``build/flow/results/asap7/pwl/base``) and from its extraction. Every text view begins with a line that says it is
+``build/flow/results/asap7/pwl/eco``, the closing ECO's result, which is the signed database) and from its
+extraction. Every text view begins with a line that says it is
 generated and by what. The LEF, both Liberty files and the pin order are the release's views and are kept under
 ``views/``.
 
