@@ -1,7 +1,7 @@
 # Closing ECO on the routed block. Reads the final database with the sign-off run's parasitics (ECO_SPEF_DIR holds
 # SS.spef and FF.spef) and repairs what they show in two steps:
-# 1. Functional hold misses alone are repaired without routing, by swapping cells on each failing path to a slower
-#    flavor of the same footprint and pins (SLVT to LVT, LVT to RVT), while setup stays met.
+# 1. Hold misses alone, in either mode, are repaired without routing, by swapping cells on each failing path to a
+#    slower flavor of the same footprint and pins (SLVT to LVT, LVT to RVT), while setup stays met.
 # 2. Whatever is left (slew, capacitance, setup, shift-mode hold, hold that no swap reaches) is repaired with new and
 #    resized cells, and the nets on changed cells are routed again. The router's first pass then visits the whole
 #    block: in eco-2, 15 changed cells and 30 nets had it at 20% after 18 minutes on 4 threads and 19 GB.
@@ -35,6 +35,7 @@ set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR)] ? double($::env(ECO_HO
 puts [format "eco: %d slew and %d capacitance misses, setup %.1f ps, hold %.1f ps (floor %.1f), %d shift-mode hold misses" \
     $slew_misses $cap_misses $setup_worst $hold_worst $hold_floor $shift_misses]
 set others_clean [expr {$slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0 && $shift_misses == 0}]
+set hold_only [expr {$slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0}]
 
 if {$others_clean && $hold_worst >= $hold_floor} {
     puts "eco: nothing to repair, the routed database is written unchanged"
@@ -117,13 +118,22 @@ namespace eval eco_flavor {
     }
 }
 
-if {$others_clean} {
+# Hold in both modes by flavor swaps: the functional constraints first, then the shift constraints, under which a
+# swap must keep the shift mode's setup; the functional setup and hold are then read again. In make signoff's first
+# closing run the routed repair met DRT-1231 (a pin without access point, on a net it had not touched) for one
+# shift-mode miss on a scan input.
+if {$hold_only} {
     set hold_target [expr {$hold_floor + 2.0}]
     set swaps [eco_flavor::repair_hold $hold_target]
+    shift_hold::enter
+    set shift_swaps [eco_flavor::repair_hold 2.0]
+    set shift_misses [llength [shift_hold::misses 0.0]]
+    shift_hold::leave
     set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    puts [format "eco: %d flavor swaps, hold %.1f ps, setup %.1f ps" [llength $swaps] $hold_worst $setup_worst]
-    if {$hold_worst >= $hold_floor && $setup_worst >= 0} {
+    puts [format "eco: %d functional and %d shift-mode flavor swaps, hold %.1f ps, setup %.1f ps, %d shift-mode hold misses" \
+        [llength $swaps] [llength $shift_swaps] $hold_worst $setup_worst $shift_misses]
+    if {$hold_worst >= $hold_floor && $setup_worst >= 0 && $shift_misses == 0} {
         puts "eco: hold repaired by flavor swaps alone, no wire changed"
         orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
         orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
