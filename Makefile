@@ -62,6 +62,11 @@ signoff: final
 	test -s $(PRE_ECO_OUT)/parasitics/SS.spef && test -s $(PRE_ECO_OUT)/parasitics/FF.spef
 	$(MAKE) eco ECO_SPEF_DIR=$(abspath $(PRE_ECO_OUT))/parasitics
 	$(MAKE) views
+	$(MAKE) signoff-check
+
+# The sign-off run on the signed database and the project's scripts, the last step of make signoff
+.PHONY: signoff-check
+signoff-check:
 	@failed=""; \
 	signoff run signoff/pwl.toml -D variant=eco -j $(NUM_CORES) --record || failed="$$failed signoff"; \
 	$(MAKE) read-in || failed="$$failed read-in"; \
@@ -74,7 +79,8 @@ signoff: final
 
 # CLOSING ECO
 # The routed block is copied into the eco variant and repaired with the sign-off run's parasitics. Only the nets of
-# changed cells are routed again, on ROUTE_CORES threads. With nothing to repair the database passes unchanged.
+# changed cells are routed again, on ROUTE_CORES threads, after hold by flavor swaps. With nothing to repair the
+# database passes unchanged.
 ECO_SPEF_DIR ?= $(abspath build/signoff/pwl/parasitics)
 
 eco:
