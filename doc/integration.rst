@@ -5,11 +5,10 @@ These notes are for the partition that instantiates ``pwl``. The interface speci
 ports; what follows is what the partition must provide around the block, and how it reads the block's views.
 
 The design has one setup lane. The outline, the pins, the supply straps and the scan chains below were read from the
-global route database (``5_1_grt.odb``) of the third route (``route-3``), in which they are final. The insertion
-delays, the IR drop and the figures of the Liberty models and the other views are still those of the first whole
-sign-off run (``signoff-1``), which had two setup lanes, a larger outline and a grid without M6 and M7 straps. Each
-of them names ``signoff-1`` and will be replaced from the final routed database of the ``route-3`` run. Everything
-else is fixed by the constraints, the pin order and the power grid script.
+global route database (``5_1_grt.odb``) of the third route (``route-3``); the closing run (``signoff-3``) was built
+with the same pin order, outline and grid script, and its LEF and pin order came out identical to those of
+``route-3``. The insertion delays, the IR drop and the figures of the Liberty models are from the signed database of
+``signoff-3``. Everything else is fixed by the constraints, the pin order and the power grid script.
 
 Clocks
 ------
@@ -20,11 +19,11 @@ Clocks
   0 for capture.
 - Port budgets count from the mean clock arrival at the block's registers. The partition's tree must therefore
   deliver ``clk`` to the block pin earlier than to its own registers on the other side of a port, by about the mean
-  insertion delay below. On the ``signoff-1`` views the read-in check, which times with an ideal clock at its
-  registers, sees the hold of ``ras_valid`` miss by 134 ps at SS and 111 ps at FF, because the block's hold arc
-  includes its insertion delay. These two figures are to be replaced with those of the ``route-3`` views.
+  insertion delay below. The read-in check times its top with an ideal clock at its own registers, so it sees the
+  hold of ``ras_valid`` miss by about the block's insertion delay (by 133.1 ps at SS and 113.9 ps at FF on the ``signoff-3`` views); a parent with a propagated tree
+  that delivers the edge earlier to the block pin does not.
 
-.. list-table:: Insertion delay from the block pin, ``signoff-1`` (to be replaced from the final ``route-3`` database)
+.. list-table:: Insertion delay from the block pin, ``signoff-3``
    :header-rows: 1
 
    * - clock
@@ -34,29 +33,31 @@ Clocks
      - latest sink
    * - ``clk``
      - SS
-     - 281.0 ps
-     - 323.3 ps
-     - 364.0 ps
+     - 164.2 ps
+     - 335.0 ps
+     - 376.3 ps
    * - ``clk``
      - FF
-     - 176.3 ps
-     - 201.0 ps
-     - 231.5 ps
+     - 105.6 ps
+     - 206.9 ps
+     - 234.4 ps
    * - ``pclk``
      - SS
      - 118.5 ps
-     - 132.6 ps
-     - 142.2 ps
+     - 130.7 ps
+     - 139.2 ps
    * - ``pclk``
      - FF
-     - 73.0 ps
-     - 79.9 ps
-     - 85.9 ps
+     - 73.1 ps
+     - 78.3 ps
+     - 83.2 ps
 
 The earliest and latest sinks are the rising-edge clock tree arcs of the Liberty models, and the mean is taken over
-the register clock pins as the port budgets count it. All are measured from an ideal edge at the pin. Behind the
-port driver of the constraints (``BUFx2_ASAP7_75t_R``) sign-off of ``signoff-1`` measured a mean of 395.8 ps at SS
-and 225.4 ps at FF for ``clk``, so the partition should take the edge at the pin from its own tree.
+the register clock pins as the port budgets count it. All are measured from an ideal edge at the pin. The SRAM clock
+pins tap the tree up to four levels above the register leaves (``flow/scripts/sram_clocks.tcl``), so that the macros'
+50 ps input hold is met behind their staging registers. Behind the port driver of the constraints
+(``BUFx2_ASAP7_75t_R``) sign-off of ``signoff-3`` measured a mean register arrival of 406.8 ps at SS and 231.1 ps at
+FF for ``clk``, so the partition should take the edge at the pin from its own tree.
 
 Port budgets
 ------------
@@ -140,8 +141,8 @@ on one leaf. The count, clocks and ports of the chains stay as first stitched, a
 chains whose lengths differ by one flop at most, but the lengths change with each routed database. The scan flop has
 only an inverted output and the chains hold no inverter, so every stage inverts, and a chain of odd length returns
 its input inverted. In the shift mode ``test_mode`` is held at 1, and ``scan_en`` is timed as an input (see Port
-budgets). The scan shift simulation of the ``signoff-1`` netlist, with its chains as stitched after placement, passed
-on all nine chains.
+budgets). The scan shift simulation of the ``signoff-3`` netlist, with its chains as reordered after the tree, passed on
+all nine chains (12,489 flops, 1,680 shift cycles).
 
 All 12,489 scan flops of ``route-3`` are on a chain. Their 12,489 ``SE`` pins and the ``SE`` pins of the 272 clock
 gates are driven from ``scan_en`` through repeaters, with no inversion.
@@ -316,12 +317,11 @@ Each M7 strap ends at the outermost M8 straps of its net, and each M6 strap at t
 The top ``VDD`` strap on M8 (y = 134.960 to 136.560 um) has no M6 strap under it, because that strap would lie at
 y = 136.272 to 136.560 um, beyond the core edge at 136.080 um.
 
-The specification allows 3% of static drop per rail, and the drops of the block and of the partition add. The
-drop figures that follow are from ``signoff-1``, on the earlier grid without M6 and M7 straps, and are to be replaced
-from the final routed database of ``route-3``. With an ideal supply on its 20 M9 pins per rail, the block's own drop in
-``signoff-1`` was 1.06% on ``VDD`` (7.4 mV of 0.7 V) and 1.03% on ``VSS`` (7.2 mV), worst at the even quad-buffer
-regfile. That leaves the partition 1.94% on ``VDD`` and 1.97% on ``VSS`` up to the block's pins. These figures use
-3.0 mW per attribute bank and 1.8 mW per regfile, which are estimates.
+The specification allows 3% of static drop per rail, and the drops of the block and of the partition add. With an
+ideal supply on its 20 M9 pins per rail, the block's own static drop in ``signoff-3`` is 1.50% on ``VDD`` (10.5 mV of
+0.7 V) and 1.83% on ``VSS`` (12.8 mV), worst at the even quad-buffer regfile (53.4, 51.5 um). That leaves the partition
+1.50% on ``VDD`` and 1.17% on ``VSS`` up to the block's pins. These figures use 3.0 mW per attribute bank and 1.8 mW
+per regfile, which are estimates, and the power of the workload run at TT (50.5 mW in all).
 
 SRAM views
 ----------
@@ -380,8 +380,9 @@ the clock port's driver into every arc (44 ps on the clock-to-output of ``apb_pr
 both corners loaded in one session the fast model would get the slow delays, so each corner has a session of its own.
 The models carry no on-chip variation derate, since ``write_timing_model`` leaves the session's derates out (the SS
 model of ``signoff-1`` came out the same with and without them). The partition's derates then apply to the block's
-delay arcs like any cell's, and its setup and hold arcs carry none. The figures of the models in this section are from
-``signoff-1`` and are to be replaced with those of the views built from the final routed database of ``route-3``.
+delay arcs like any cell's, and its setup and hold arcs carry none. The views under ``views/`` are those of
+``signoff-3``: the SS model gives ``apb_pready`` a clock-to-output of 348 to 579 ps over its load table, and the FF
+model 184 to 290 ps, with the insertion delay above included.
 
 ``make read-in`` reads the views as the partition would, with no edits. It checks that the ports of the netlist
 equal the pins of the LEF and of both Liberty files, with their directions, and that every input has a setup arc and

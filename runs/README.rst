@@ -144,3 +144,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - n/a
      - A: stopped at 20% of the router's first pass after 18 minutes; B: no wire changed
      - not measured
+   * - `signoff-3 <signoff-3.rst>`_, ``make signoff`` from a clean clone of 739cb24, closing steps at 2f1d946
+     - whole flow and sign-off, both modes, SS/TT/FF
+     - +13.5
+     - 0.0
+     - +7.4 (-3.35 before the ECO's one flavor swap)
+     - 0
+     - 0 deck markers; 0 router violations after 7 passes; SIGNOFF PASS
+     - cells 9576, die 30218
