@@ -152,3 +152,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - 0 deck markers; 0 router violations after 7 passes; SIGNOFF PASS
      - cells 9576, die 30218
+   * - `release-1.0 <release-1.0.rst>`_, signoff-3's database at 2f1d946
+     - ``signoff run --release``
+     - +13.5
+     - 0.0
+     - +7.4
+     - 0
+     - 0 deck markers; SIGNOFF PASS, 30 checks
+     - cells 9576, die 30218
