@@ -17,6 +17,12 @@ set block [ord::get_db_block]
 # PARASITICS
 read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
 read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+# The project's constraints are read again on these parasitics, as sign-off reads them. The port budgets count from
+# the mean clock arrival, which the flow's written constraints froze at routing (scan-port hold read 1.3 ps there
+# against -3.1 ps in sign-off at one endpoint of signoff-3).
+read_sdc $::env(PWL_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -hold -from [get_ports test_mode] ;# static between test phases, as in the flow
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
@@ -186,7 +192,38 @@ dict for {name net} $nets {
 }
 puts "eco: $changed cells added, resized or moved; [dict size $nets] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+
+# The router can stop with DRT-1231 (a pin without access point) on a net that no change touched, as in make
+# signoff's first closing run. The wires of each named pin's net are then removed as well, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
+        error "eco: detailed route failed on attempt $attempt: $message"
+    }
+    foreach {line pin_name} $pins {
+        # The database keeps a bracket in a name escaped; the message may show it either way.
+        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ "" \[ \\\[ \] \\\]} $inst_name]]
+        }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
+        if {$iterm eq "NULL"} {
+            error "eco: DRT-1231 names $pin_name, which is not an instance pin"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: DRT-1231 on $pin_name, the wires of [expr {$net eq "NULL" ? "no net" : [$net getName]}] removed"
+    }
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
