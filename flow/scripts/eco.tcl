@@ -192,6 +192,7 @@ dict for {name net} $nets {
 }
 puts "eco: $changed cells added, resized or moved; [dict size $nets] nets to route again"
 global_route -end_incremental
+set_thread_count $::env(ROUTE_CORES) ;# the router's result depends on its thread count, which the flow pins
 
 # The router can stop with DRT-1231 (a pin without access point) on a net that no change touched, as in make
 # signoff's first closing run. The wires of each named pin's net are then removed as well, and the router runs again.
