@@ -92,6 +92,18 @@ eco:
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
+# HOLD DRIFT
+# How far hold slack moves from the global-route estimate, which the flow's repair sees, to sign-off's extraction of
+# the routed base (the pre-ECO run's parasitics), per path class and corner.
+HOLD_DUMP = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/hold_dump.tcl
+
+.PHONY: hold-drift
+hold-drift:
+	$(HOLD_DUMP) RUN_LOG_NAME_STEM=hold_dump_grt HOLD_DUMP_STAGE=grt HOLD_DUMP_OUT=$(WORK)/hold_grt.tsv
+	$(HOLD_DUMP) RUN_LOG_NAME_STEM=hold_dump_final HOLD_DUMP_STAGE=final \
+		HOLD_DUMP_SPEF_DIR=$(abspath $(PRE_ECO_OUT))/parasitics HOLD_DUMP_OUT=$(WORK)/hold_final.tsv
+	$(PYTHON) scripts/hold_drift.py $(WORK)/hold_grt.tsv $(WORK)/hold_final.tsv --margin 10
+
 # PICTURE
 picture:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=picture DEF_SOURCE=3_place.odb
