@@ -160,3 +160,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - 0 deck markers; SIGNOFF PASS, 30 checks
      - cells 9576, die 30218
+   * - `signoff-4 <signoff-4.rst>`_, one unbroken ``make signoff`` on a clean clone of 9e19428 over signoff-3's build
+     - pre-ECO timing, closing ECO, views, sign-off and scripts (flow stages kept by content)
+     - +13.5
+     - 0.0
+     - +7.4 (-3.35 before the ECO's one flavor swap; cause: global-route estimate, ``make hold-drift``)
+     - 0
+     - 0 deck markers; SIGNOFF PASS; views byte-equal to 2f1d946
+     - cells 9576, die 30218

@@ -67,13 +67,15 @@ a flow stage changed between the two.
 The cause of the one miss
 -------------------------
 
-The miss is an input-port path in the shift constraints (and in the functional ones, which give scan ports a budget
-too): ``scan_in[3]`` feeds an SI pin behind the clock gate of ``u_packer.g_entry[18]``, whose clock arrives 67 ps after
-the register that the port delay refers to. After the tree, ``shift_hold.tcl`` holds paths from the reset pins to the
-hold margin but any other shift-mode path only to 0 ps (b8f97c5, which stopped a delay cell from costing functional
-setup). This path passed at 0 or more after the tree and fell to -3.35 ps at SS once routed. The ECO's swap of its
-input buffer to RVT mends it without a wire; the cause in the stage stands: shift-mode paths from the scan inputs get
-no margin in the flow.
+The miss is an input-port path: ``scan_in[3]`` feeds an SI pin behind the clock gate of ``u_packer.g_entry[18]``,
+whose clock arrives 67 ps after the register that the port delay refers to. The ECO's swap of its input buffer to RVT
+mends it without a wire.
+
+Correction (signoff-4): this section first blamed ``shift_hold.tcl``, which holds only the reset pins' shift-mode paths
+to the margin. That was wrong. Both modes give the scan inputs the same minimum input delay (0 from the mean clock
+arrival), so the functional repair after global route already held this path to the 10 ps margin: it read +13.15 ps
+at SS there. It lost 16.3 ps between the global-route estimate and the sign-off extraction. ``runs/signoff-4.rst``
+gives the measurement.
 
 Before and after
 ----------------
