@@ -394,4 +394,6 @@ it failing on a LEF with ``ras_valid`` renamed and on an SS model without the se
 
 The netlist, SPEF and functional SDC of ``signoff-1`` were also read flat once in ``sta`` at SS, with no warning
 beyond the kit's own, and gave a worst setup slack of +31.3 ps, as in sign-off. Not checked yet: routing into the
-block's pins under the full-cover obstruction, merging the GDS at the partition, and flat timing at FF.
+block's pins under the full-cover obstruction, merging the GDS at the partition, and flat timing at FF. The block
+leaves +7.4 ps of hold slack at its worst endpoint (sign-off of ``signoff-4``, FF), which is all the room that flat
+timing at the partition has before an internal hold path misses.
