@@ -195,36 +195,10 @@ global_route -end_incremental
 set_thread_count $::env(ROUTE_CORES) ;# the router's result depends on its thread count, which the flow pins
 
 # The router can stop with DRT-1231 (a pin without access point) on a net that no change touched, as in make
-# signoff's first closing run. The wires of each named pin's net are then removed as well, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if {$message ne "DRT-1231" || ![llength $pins] || $attempt >= 3} {
-        error "eco: detailed route failed on attempt $attempt: $message"
-    }
-    foreach {line pin_name} $pins {
-        # The database keeps a bracket in a name escaped; the message may show it either way.
-        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ "" \[ \\\[ \] \\\]} $inst_name]]
-        }
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
-        if {$iterm eq "NULL"} {
-            error "eco: DRT-1231 names $pin_name, which is not an instance pin"
-        }
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: DRT-1231 on $pin_name, the wires of [expr {$net eq "NULL" ? "no net" : [$net getName]}] removed"
-    }
-}
+# signoff's first closing run, and the stage then fails. Running the router again in the same session, with that
+# net's wires removed, did not converge: its first pass left 1,595 M1 and M2 spacing violations over the whole die
+# (runs/eco-3.rst).
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
 
 # FILL
 filler_placement $::env(FILL_CELLS)
