@@ -168,11 +168,12 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - 0 deck markers; SIGNOFF PASS; views byte-equal to 2f1d946
      - cells 9576, die 30218
-   * - `eco-3 <eco-3.rst>`_, signoff-3's routed base, routed branch forced, 4 threads
+   * - `eco-3 <eco-3.rst>`_, signoff-3's routed base, routed branch forced, 4 and 12 threads
      - closing ECO: routed repair with a second router run after DRT-1231
      - +13.5
      - 0.0
      - -3.1 before the repair (1 hold buffer)
      - n/a
-     - DRT-1231 at 20% of the first pass; second run 1,595 M1/M2 spacing violations after its first pass; stopped
+     - A: DRT-1231 at 20% of the first pass, second run in the session 1,595 M1/M2 spacing violations; B (fresh
+       session, that net cleared first): 1,595 after the first pass, 1,594 after the second; both stopped
      - not measured
