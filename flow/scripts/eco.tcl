@@ -3,11 +3,12 @@
 # 1. Hold misses alone, in either mode, are repaired without routing, by swapping cells on each failing path to a
 #    slower flavor of the same footprint and pins (SLVT to LVT, LVT to RVT), while setup stays met.
 # 2. Whatever is left (slew, capacitance, setup, shift-mode hold, hold that no swap reaches) is repaired with new and
-#    resized cells, and the nets on changed cells are routed again. The router's first pass then visits the whole
-#    block: in eco-2, 15 changed cells and 30 nets had it at 20% after 18 minutes on 4 threads and 19 GB.
+#    resized cells, and the nets on changed cells are routed again, with every other net held in place
+#    (eco_hold.tcl).
 # The result is written as 6_1_fill.odb of the ECO variant, whose final report and GDS the flow then makes.
 # ECO_HOLD_FLOOR (ps, default 0) raises the hold slack below which an endpoint counts as a miss; a run record uses it
-# to exercise the repair on a database that has no miss.
+# to exercise the repair on a database that has no miss. ECO_FORCE_ROUTED=1 skips the nothing-to-do exit and the
+# flavor swaps, so that a run record can exercise the routed repair (step 2) on a database whose misses step 1 mends.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
 set ::clock_tree_built 1
@@ -42,6 +43,11 @@ puts [format "eco: %d slew and %d capacitance misses, setup %.1f ps, hold %.1f p
     $slew_misses $cap_misses $setup_worst $hold_worst $hold_floor $shift_misses]
 set others_clean [expr {$slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0 && $shift_misses == 0}]
 set hold_only [expr {$slew_misses == 0 && $cap_misses == 0 && $setup_worst >= 0}]
+if {[info exists ::env(ECO_FORCE_ROUTED)] && $::env(ECO_FORCE_ROUTED)} {
+    puts "eco: ECO_FORCE_ROUTED set, the routed repair runs"
+    set others_clean 0
+    set hold_only 0
+}
 
 if {$others_clean && $hold_worst >= $hold_floor} {
     puts "eco: nothing to repair, the routed database is written unchanged"
@@ -194,11 +200,18 @@ puts "eco: $changed cells added, resized or moved; [dict size $nets] nets to rou
 global_route -end_incremental
 set_thread_count $::env(ROUTE_CORES) ;# the router's result depends on its thread count, which the flow pins
 
-# The router can stop with DRT-1231 (a pin without access point) on a net that no change touched, as in make
-# signoff's first closing run, and the stage then fails. Running the router again in the same session, with that
-# net's wires removed, did not converge: its first pass left 1,595 M1 and M2 spacing violations over the whole die
-# (runs/eco-3.rst).
+# Every other routed net is held as special wiring while the router runs, so that it routes the changed nets alone.
+# Run on the whole block (eco-3), the router rerouted its neighbours over the whole die: its first pass took 36 min on
+# 12 threads, stopped once with DRT-1231 on a pin of a net no change touched, and left 1,595 M1 and M2 spacing
+# violations that its second pass did not reduce.
+source [file join [file dirname [info script]] eco_hold.tcl]
+eco_hold::hold $block $nets
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -verbose 1
+set route_misses [drt::detailed_route_num_drvs]
+eco_hold::release
+if {$route_misses} {
+    error "eco: the router left $route_misses violations on the changed nets"
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)
