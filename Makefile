@@ -92,6 +92,36 @@ eco:
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
+# HELD WIRING
+# The closing ECO's reroute holds every unchanged net as special wiring (flow/scripts/eco_hold.tcl). This check holds
+# every routed net of HOLD_CHECK_ODB and compares, in KLayout, its geometry with each net's own wiring, layer by layer;
+# the released database's DEF must equal the original byte for byte.
+HOLD_CHECK_ODB ?= $(RESULTS)/6_final.odb
+HOLD_CHECK_DIR = $(WORK)/hold_check
+
+.PHONY: eco-hold-check
+eco-hold-check:
+	mkdir -p $(HOLD_CHECK_DIR)
+	HOLD_CHECK_ODB=$(HOLD_CHECK_ODB) HOLD_CHECK_DIR=$(HOLD_CHECK_DIR) $(OPENROAD) -no_init -exit \
+		flow/scripts/eco_hold_check.tcl
+	cmp $(HOLD_CHECK_DIR)/plain.def $(HOLD_CHECK_DIR)/released.def
+	klayout -zz -rd plain=$(HOLD_CHECK_DIR)/plain.def -rd held=$(HOLD_CHECK_DIR)/held.def \
+		-rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef -rd report=$(HOLD_CHECK_DIR)/xor.txt \
+		-r scripts/held_wiring_xor.py
+
+# The same comparison on a held DEF from which the inner wire segments of the first held signal net (every segment
+# but its first and last) are removed must fail.
+.PHONY: eco-hold-check-bad
+eco-hold-check-bad:
+	awk '/^SPECIALNETS/ {s = 1} /^END SPECIALNETS/ {s = 0} s && /^    - / && /USE SIGNAL/ {n++} \
+		!(s && n == 1 && /^      NEW M[0-9] [0-9]+ \( [0-9]+ [0-9]+ \) \( [0-9*]+ [0-9*]+ \)$$/) {print}' \
+		$(HOLD_CHECK_DIR)/held.def > $(HOLD_CHECK_DIR)/held_bad.def
+	! cmp -s $(HOLD_CHECK_DIR)/held.def $(HOLD_CHECK_DIR)/held_bad.def
+	! klayout -zz -rd plain=$(HOLD_CHECK_DIR)/plain.def -rd held=$(HOLD_CHECK_DIR)/held_bad.def \
+		-rd lefs=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef -rd report=$(HOLD_CHECK_DIR)/xor_bad.txt \
+		-r scripts/held_wiring_xor.py
+	@echo "eco-hold-check-bad: the removed wire was caught"
+
 # HOLD DRIFT
 # How far hold slack moves from the global-route estimate, which the flow's repair sees, to sign-off's extraction of
 # the routed base (the pre-ECO run's parasitics), per path class and corner.
