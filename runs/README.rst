@@ -177,3 +177,13 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - A: DRT-1231 at 20% of the first pass, second run in the session 1,595 M1/M2 spacing violations; B (fresh
        session, that net cleared first): 1,595 after the first pass, 1,594 after the second; both stopped
      - not measured
+   * - `eco-4 <eco-4.rst>`_, routed branch forced, held nets; ``make signoff ECO_FORCE_ROUTED=1`` on a clean clone of
+       26331f8 over signoff-4's build
+     - closing ECO: routed repair with every other net held as special wiring, sign-off of its result
+     - +13.5
+     - 0.0
+     - +7.43 (-3.1 before the repair, 1 hold buffer)
+     - n/a
+     - router 0 violations in 9 s (eco stage 8 min); 0 deck markers; SIGNOFF PASS with its new Liberty views in
+       place (``rebuilt`` failed before, as the views changed)
+     - cells 9576, die 30218

@@ -119,3 +119,6 @@ What follows from it:
   as special wiring.
 - The misses that signoff-3 and signoff-4 met were hold misses only. The flavor swaps repair them without a wire, in
   6 minutes, and the routed branch was not needed.
+
+The third of these, routing the changed nets with every other net held as special wiring, was taken up in eco-4. It
+routed the same change in 14 seconds, in the same session.
