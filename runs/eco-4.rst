@@ -93,7 +93,9 @@ The sign-off deck samples windows, and we do not know whether one of them covere
 therefore ran the router's own check (``check_drc``) over a 13.5 x 10.3 um box around the port, the new buffer and
 ``scan_in_buffer_3``. It reported four M2 markers (one metal spacing, three end-of-line keep-outs), all on
 ``net10631``, a held net that the ECO did not touch. The same box of the base database before the ECO gives the same
-four markers, so the ECO added none. Neither changed net has a marker. We did not run the check over the whole die. Two copies of
+four markers, so the ECO added none. Neither changed net has a marker. The markers lie at x 2.579 to 2.587 um on the
+M2 wire that the DEF gives ``net10631`` from (2.565, 39.879) to (2.601, 39.879). Drawn with its end extensions, that
+wire spans x 2.556 to 2.610 um, so the layout has no gap there. We did not run the check over the whole die. Two copies of
 it, run side by side earlier on the routed base and on the router's output, were killed for lack of memory at 24 GB
 each.
 
