@@ -187,3 +187,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - router 0 violations in 9 s (eco stage 8 min); 0 deck markers; SIGNOFF PASS with its new Liberty views in
        place (``rebuilt`` failed before, as the views changed)
      - cells 9576, die 30218
+   * - `signoff-5 <signoff-5.rst>`_, one unbroken ``make signoff`` on a clean clone of d5cc818 over signoff-4's build
+     - pre-ECO timing, closing ECO, views, sign-off and scripts (flow stages kept by content)
+     - +13.5
+     - 0.0
+     - +7.4 (-3.35 before the ECO's one flavor swap)
+     - 0
+     - 0 deck markers; SIGNOFF PASS; views byte-equal to the committed ones
+     - cells 9576, die 30218
