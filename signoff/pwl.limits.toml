@@ -89,7 +89,7 @@ figure = "bench_read_rate_pct"
 min = 100
 
 # OUTLINE
-# 1.6:1 at 52% starting utilization
+# 1.6:1 at 52% starting utilization, from the one-lane netlist: 218.592 x 138.240 um
 [[goal]]
 figure = "die_area_um2"
-max = 31176
+max = 30219
