@@ -122,6 +122,29 @@ eco-hold-check-bad:
 		-r scripts/held_wiring_xor.py
 	@echo "eco-hold-check-bad: the removed wire was caught"
 
+# STORAGE TABLE
+# Flops and area per unit and per array, for the release before (STORAGE_BEFORE, synthesized from its own RTL) and
+# this checkout. Each release is synthesized twice: flat, as the flow builds it, and with the units kept, for the
+# per-unit figures. The table goes to doc/storage_table.rst.
+STORAGE_BEFORE ?= 338a2e3
+STORAGE_WORK = $(WORK)/storage
+STORAGE_SYNTH = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=1 \
+	OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) DONT_USE_CELLS="$(DONT_USE)"
+STORAGE_NETLIST = results/asap7/pwl/base/1_2_yosys.v
+
+.PHONY: storage-table
+storage-table: synth
+	rm -rf $(STORAGE_WORK)
+	mkdir -p $(STORAGE_WORK)/before
+	git archive $(STORAGE_BEFORE) rtl | tar -x -C $(STORAGE_WORK)/before
+	$(STORAGE_SYNTH) WORK_HOME=$(STORAGE_WORK)/before-flat VERILOG_FILES="$$(ls $(STORAGE_WORK)/before/rtl/*.sv)" synth
+	$(STORAGE_SYNTH) WORK_HOME=$(STORAGE_WORK)/before-units VERILOG_FILES="$$(ls $(STORAGE_WORK)/before/rtl/*.sv)" \
+		SYNTH_HIERARCHICAL=1 synth
+	$(STORAGE_SYNTH) WORK_HOME=$(STORAGE_WORK)/units SYNTH_HIERARCHICAL=1 synth
+	$(PYTHON) scripts/storage_table.py --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(CELL_LEFS)) \
+		--release 1.0 $(STORAGE_WORK)/before-flat/$(STORAGE_NETLIST) $(STORAGE_WORK)/before-units/$(STORAGE_NETLIST) \
+		--release 1.1 $(RESULTS)/1_2_yosys.v $(STORAGE_WORK)/units/$(STORAGE_NETLIST) --out doc/storage_table.rst
+
 # HOLD DRIFT
 # How far hold slack moves from the global-route estimate, which the flow's repair sees, to sign-off's extraction of
 # the routed base (the pre-ECO run's parasitics), per path class and corner.

@@ -23,7 +23,8 @@
     "rtl/pwl_setup.sv",
     "rtl/pwl_sram_attr.sv",
     "rtl/pwl_sram_qbuf.sv",
-    "rtl/pwl_sync.sv"
+    "rtl/pwl_sync.sv",
+    "rtl/pwl_warp_table.sv"
   ],
   "inc": [],
   "clocks": [

@@ -9,6 +9,11 @@ A review of the one-lane setup unit against the specification gave the cases mar
 kept and the specification's text is still to be changed. S-3 to S-5 are points that agree, listed with the runs
 that hold them.
 
+The control-storage changes of release 1.1 (the plan's section on them) were reviewed the same way, on the
+requirements, the changed plan and the interface specification, with small cycle models of the closed-warp queue,
+the linked core queues and the order check. Its faults are marked C. Each was in the plan's text. The RTL was written
+with the fixed rule in each case, and the plan now states it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -146,3 +151,32 @@ that hold them.
      - None.
      - ``reset_core``: resets with setup inside a primitive and reads in flight, checked against the model, and
        ``pwl_tb_setup_lane`` from each reset
+   * - C-1
+     - The only queued closed warp is allocated in the cycle in which the next warp closes. The plan took the head's
+       primitive from the close event only when the queue was empty, so the new head read its record before the
+       packer had written it and got the primitive of the slot's previous warp.
+     - high
+     - The primitive comes from the close event whenever the closing warp becomes the head at that edge, and from
+       the record only for an entry pushed at an earlier edge.
+     - ``workload`` and ``small``: every descriptor's primitive, base and component count against the model, with
+       warps closing in the cycle of an allocation throughout
+   * - C-2
+     - The closed-warp head reads the primitive from the record, but the plan named only launch's read port. Sharing
+       it would stop the allocator for a cycle after a pick.
+     - medium
+     - The record has three read ports (launch's, the primitive, the link), each with one reader, and the storage
+       table counts them in the units' cells.
+     - ``workload``: warp rate 100%; ``make storage-table``
+   * - C-3
+     - The plan did not say at which edge the link, first and last pointers and count are written. Written a cycle
+       after a head load had read the old link, a warp is never loaded and a freed slot launches. Written a cycle
+       earlier than the record, a head loads a stale age.
+     - medium
+     - Every part of an allocation lands at one edge, with the record's fields. The only-waiting-warp rule is judged
+       in that cycle, and a head load reads the record one cycle after it starts, at the earliest two edges later.
+     - ``order``, ``workload`` and the launch-order bench in ``tests/``: every core's warps in closing order
+   * - C-4
+     - The plan included a storage table that was not yet written, so its savings could not be checked.
+     - low
+     - ``make storage-table`` writes the table from the two releases' netlists, and it is committed with the plan.
+     - ``make storage-table``

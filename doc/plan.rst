@@ -159,8 +159,77 @@ The workload figure ``setup_cycles_per_component`` is held to at most four. The 
 Changing the RTL default of ``SETUP_LANES`` from 2 to 1 is the one RTL change after the freeze at b799626, and the size
 rule above is its reason. The two-lane datapath stays in the RTL and is selected with ``SETUP_LANES`` = 2.
 
-The next reduction, if the area must come down, is one warp record per quad-buffer slot shared by packer and launch, and
-a single order-table read port, which together save about 2,000 cells.
+Control storage in release 1.1
+------------------------------
+
+Release 1.1 keeps every function, rate and latency of 1.0 and takes out storage that the table below shows to hold
+one fact twice or to be deeper than the rates need. The table is written by ``scripts/storage_table.py`` (``make
+storage-table``) from the flat synthesized netlist, which names every flop by its array, and from a second synthesis
+of the same RTL with the unit hierarchy kept, which gives each unit's cells and area. Flops are counted at the area of
+their scan twin. Combinational logic is counted per unit only, since the flat netlist does not say which array a
+read multiplexer belongs to.
+
+.. include:: storage_table.rst
+
+Five stores change. The 1.0 plan expected about 2,000 cells from the first two. The flat synthesis of the 1.1 RTL
+gives 53,472 cells and 8,150 um2, against 59,423 cells and 8,925 um2 for 1.0, so 5,951 cells (10%) and 775 um2 go.
+Most of it is read multiplexers, not flops (944 fewer). The order table alone loses about 3,200 cells with its four
+check ports and its update read, and the packer and launch lose about 3,100 with the second copy of the warp fields.
+
+- **Shared warp record.** In 1.0 a closed warp's tile, ticket, primitive and quad count waited in the packer's
+  closed-warp queue (32 x 27 bits) until allocation, and were then copied through the allocator into launch's record
+  of the same buffer slot. Each warp occupied one store at a time, so half of the 64 places were always empty. In 1.1
+  the record table (``pwl_warp_table``) has one record per quad-buffer slot and two writers. The packer writes tile,
+  ticket, primitive and quad count at the close event, in the cycle in which the warp takes its ticket and joins the
+  closed-warp queue. Launch writes core slot, granules, base, component count and age when the allocation reaches it.
+  The closed-warp queue keeps only the buffer slot, and its head register adds the primitive. The record has a
+  narrow read port of its own for that primitive, beside launch's port. When the head is loaded from a queued entry,
+  that entry was pushed at an earlier edge, so its record is already written. When the closing warp itself becomes
+  the head at this edge (the queue is empty, or its only warp is allocated in this cycle), the primitive comes from
+  the close event, since the record is written at the same edge.
+- **Ownership of a record.** The packer owns a slot from the first quad of its warp to the close event. From then
+  until allocation the slot is only queued, and no one writes it. Launch owns it from allocation until the cycle
+  that reads the warp's last quad row, when it frees the slot to the packer. Launch reads the record at two times
+  only, when the warp becomes a queue head and in the cycle after the warp is picked, and both come before that
+  free. A slot is therefore never written while a reader still needs it, and each field has one writer.
+- **Queue heads load from the record.** In 1.0 a warp allocated to an empty core queue went straight into the head
+  register from the allocator's output. That path carried tile, ticket and quad count past the record, so in 1.1
+  every head is loaded through the record's read port, two cycles after its allocation. The record port serves one
+  head load per cycle, never in the cycle after a pick (1.0's rule), and it reads the descriptor in the cycle after a
+  pick.
+- **Core queues as links.** In 1.0 each core had a 16-entry queue of buffer slots, 64 entries for at most 32 waiting
+  warps. In 1.1 each record has a link to the next warp allocated to the same core, and each core keeps the slot of
+  its first waiting warp, the slot of its last, and a count of waiting warps (five bits, up to 16). Everything about
+  an allocation lands at one edge, the end of the cycle in which the allocator's output reaches launch: the record's
+  allocation fields, the link of the core's last warp (or the first pointer when none will be waiting), the last
+  pointer and the count. A head load starts at the earliest in the next cycle and reads the record one cycle later,
+  so it never reads a record or link before it is written. A head load starts by taking the first pointer and
+  moving it along the link, which a third read port of the record gives. When the only waiting warp starts its head
+  load in the cycle in which another is allocated to the same core, the new warp becomes the first directly and no
+  link is written, so a link is never read in the cycle in which it is written.
+- **One order-table check port.** In 1.0 each core's head read its tile's launch ticket through a port of its own,
+  four 64-way reads. In 1.1 the table has one check port. Each head keeps two flags, checked and next. A loaded head
+  is unchecked. In each cycle the check port reads the launch ticket of the lowest-numbered unchecked head, and sets
+  its flags. When a warp of tile t and ticket k launches, the table's ticket of t advances in the next cycle, and in
+  that same cycle every head of tile t is marked checked, and next if its ticket is k + 1. That update takes
+  precedence over the port, whose read of tile t in that cycle would still see k. Two cores waiting on the next tile
+  are therefore checked in two successive cycles, or by the update of the launch that made them next.
+- **Choice rule kept.** The bus still takes the oldest head whose core is ready and whose tile is next. A younger
+  head cannot win while an older head of a ready core is still unchecked, so the rule holds exactly and an
+  unchecked head only delays the pick. Heads are checked within two cycles of loading, and picks are at least seven
+  cycles apart, so the warp rate stays at one every eight cycles.
+- **Five-bit launch tickets.** A warp holds its buffer slot from its ticket to its launch, so at most 32 warps wait
+  between the two, and the tickets of one tile's waiting warps are 32 consecutive values at most. Equality of the
+  low five bits with the launch ticket is then equality of the whole ticket. Issue tickets stay six bits, since
+  the descriptor carries the ticket modulo 64. The launched warp's ticket was its tile's launch ticket, so the table
+  writes that ticket plus one and needs no read for the update.
+
+The record therefore has three read ports: launch's full read (head load or descriptor), the primitive for the
+closed-warp head, and the link for a head load. Each serves one reader, so none stalls the allocator or the launch.
+
+What the ports show changes in timing only. The interface specification's rules for allocation order, tile order and
+the choice among heads are unchanged. A warp that is allocated to an idle launcher reaches ``lch_valid`` three cycles
+later than in 1.0 (two for the head load through the record, one for the check), which no rate figure notices.
 
 Floorplan
 ---------

@@ -222,10 +222,15 @@ module pwl #(
   logic        cw_valid;
   logic [4:0]  cw_slot;
   logic [5:0]  cw_prim;
-  logic [5:0]  cw_tile;
-  logic [5:0]  cw_ticket;
-  logic [3:0]  cw_count;
   logic        cw_ready;
+  logic        wt_close_valid;
+  logic [4:0]  wt_close_slot;
+  logic [5:0]  wt_close_prim;
+  logic [5:0]  wt_close_tile;
+  logic [5:0]  wt_close_ticket;
+  logic [3:0]  wt_close_quads;
+  logic [4:0]  wt_prim_slot;
+  logic [5:0]  wt_prim;
 
   pwl_packer u_packer (
     .clk               (clk),
@@ -247,12 +252,17 @@ module pwl #(
     .warp_close_prim   (warp_close_prim),
     .prim_packed_valid (prim_packed_valid),
     .prim_packed_slot  (prim_packed_slot),
+    .wt_close_valid    (wt_close_valid),
+    .wt_close_slot     (wt_close_slot),
+    .wt_close_prim     (wt_close_prim),
+    .wt_close_tile     (wt_close_tile),
+    .wt_close_ticket   (wt_close_ticket),
+    .wt_close_quads    (wt_close_quads),
+    .wt_prim_slot      (wt_prim_slot),
+    .wt_prim           (wt_prim),
     .cw_valid          (cw_valid),
     .cw_slot           (cw_slot),
     .cw_prim           (cw_prim),
-    .cw_tile           (cw_tile),
-    .cw_ticket         (cw_ticket),
-    .cw_count          (cw_count),
     .cw_ready          (cw_ready)
   );
 
@@ -282,10 +292,6 @@ module pwl #(
   logic [7:0]  al_gran;
   logic [9:0]  al_base;
   logic [5:0]  al_count;
-  logic [5:0]  al_tile;
-  logic [5:0]  al_ticket;
-  logic [3:0]  al_quads;
-  logic [5:0]  al_prim;
   logic [4:0]  al_buf_slot;
 
   pwl_allocator u_allocator (
@@ -295,9 +301,6 @@ module pwl #(
     .cw_valid      (cw_valid),
     .cw_slot       (cw_slot),
     .cw_prim       (cw_prim),
-    .cw_tile       (cw_tile),
-    .cw_ticket     (cw_ticket),
-    .cw_count      (cw_count),
     .cw_ready      (cw_ready),
     .prim_q_slot   (prim_q_slot),
     .prim_q_done   (prim_q_done),
@@ -320,18 +323,15 @@ module pwl #(
     .al_gran       (al_gran),
     .al_base       (al_base),
     .al_count      (al_count),
-    .al_tile       (al_tile),
-    .al_ticket     (al_ticket),
-    .al_quads      (al_quads),
-    .al_prim       (al_prim),
     .al_buf_slot   (al_buf_slot)
   );
 
   // ORDER TABLE
-  logic [23:0] tk_chk_tile;
-  logic [23:0] tk_chk_ticket;
+  logic [5:0]  tk_chk_tile;
+  logic [4:0]  tk_chk_ticket;
   logic        tk_launch_valid;
   logic [5:0]  tk_launch_tile;
+  logic [4:0]  tk_launch_next;
 
   pwl_order_table u_order_table (
     .clk             (clk),
@@ -342,7 +342,67 @@ module pwl #(
     .tk_chk_tile     (tk_chk_tile),
     .tk_chk_ticket   (tk_chk_ticket),
     .tk_launch_valid (tk_launch_valid),
-    .tk_launch_tile  (tk_launch_tile)
+    .tk_launch_tile  (tk_launch_tile),
+    .tk_launch_next  (tk_launch_next)
+  );
+
+  // WARP RECORDS
+  logic        wt_alloc_valid;
+  logic [4:0]  wt_alloc_slot;
+  logic [3:0]  wt_alloc_core_slot;
+  logic [7:0]  wt_alloc_gran;
+  logic [9:0]  wt_alloc_base;
+  logic [5:0]  wt_alloc_count;
+  logic [5:0]  wt_alloc_age;
+  logic        wt_link_valid;
+  logic [4:0]  wt_link_slot;
+  logic [4:0]  wt_link_next;
+  logic [4:0]  wt_follow_slot;
+  logic [4:0]  wt_follow_next;
+  logic [4:0]  wt_read_slot;
+  logic [3:0]  wt_read_core_slot;
+  logic [7:0]  wt_read_gran;
+  logic [9:0]  wt_read_base;
+  logic [5:0]  wt_read_count;
+  logic [5:0]  wt_read_prim;
+  logic [5:0]  wt_read_tile;
+  logic [5:0]  wt_read_ticket;
+  logic [3:0]  wt_read_quads;
+  logic [5:0]  wt_read_age;
+
+  pwl_warp_table u_warp_table (
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .close_valid     (wt_close_valid),
+    .close_slot      (wt_close_slot),
+    .close_prim      (wt_close_prim),
+    .close_tile      (wt_close_tile),
+    .close_ticket    (wt_close_ticket),
+    .close_quads     (wt_close_quads),
+    .alloc_valid     (wt_alloc_valid),
+    .alloc_slot      (wt_alloc_slot),
+    .alloc_core_slot (wt_alloc_core_slot),
+    .alloc_gran      (wt_alloc_gran),
+    .alloc_base      (wt_alloc_base),
+    .alloc_count     (wt_alloc_count),
+    .alloc_age       (wt_alloc_age),
+    .link_valid      (wt_link_valid),
+    .link_slot       (wt_link_slot),
+    .link_next       (wt_link_next),
+    .prim_slot       (wt_prim_slot),
+    .prim            (wt_prim),
+    .follow_slot     (wt_follow_slot),
+    .follow_next     (wt_follow_next),
+    .read_slot       (wt_read_slot),
+    .read_core_slot  (wt_read_core_slot),
+    .read_gran       (wt_read_gran),
+    .read_base       (wt_read_base),
+    .read_count      (wt_read_count),
+    .read_prim       (wt_read_prim),
+    .read_tile       (wt_read_tile),
+    .read_ticket     (wt_read_ticket),
+    .read_quads      (wt_read_quads),
+    .read_age        (wt_read_age)
   );
 
   // LAUNCH
@@ -358,11 +418,29 @@ module pwl #(
     .al_gran         (al_gran),
     .al_base         (al_base),
     .al_count        (al_count),
-    .al_tile         (al_tile),
-    .al_ticket       (al_ticket),
-    .al_quads        (al_quads),
-    .al_prim         (al_prim),
     .al_buf_slot     (al_buf_slot),
+    .wt_alloc_valid     (wt_alloc_valid),
+    .wt_alloc_slot      (wt_alloc_slot),
+    .wt_alloc_core_slot (wt_alloc_core_slot),
+    .wt_alloc_gran      (wt_alloc_gran),
+    .wt_alloc_base      (wt_alloc_base),
+    .wt_alloc_count     (wt_alloc_count),
+    .wt_alloc_age       (wt_alloc_age),
+    .wt_link_valid      (wt_link_valid),
+    .wt_link_slot       (wt_link_slot),
+    .wt_link_next       (wt_link_next),
+    .wt_follow_slot     (wt_follow_slot),
+    .wt_follow_next     (wt_follow_next),
+    .wt_read_slot       (wt_read_slot),
+    .wt_read_core_slot  (wt_read_core_slot),
+    .wt_read_gran       (wt_read_gran),
+    .wt_read_base       (wt_read_base),
+    .wt_read_count      (wt_read_count),
+    .wt_read_prim       (wt_read_prim),
+    .wt_read_tile       (wt_read_tile),
+    .wt_read_ticket     (wt_read_ticket),
+    .wt_read_quads      (wt_read_quads),
+    .wt_read_age        (wt_read_age),
     .lch_ready       (lch_ready),
     .lch_valid       (lch_valid),
     .lch_data        (lch_data),
@@ -374,6 +452,7 @@ module pwl #(
     .tk_chk_ticket   (tk_chk_ticket),
     .tk_launch_valid (tk_launch_valid),
     .tk_launch_tile  (tk_launch_tile),
+    .tk_launch_next  (tk_launch_next),
     .ws_free_valid   (ws_free_valid),
     .ws_free_slot    (ws_free_slot),
     .warp_event      (warp_event)

@@ -6,9 +6,6 @@ module pwl_allocator (
   input  logic          cw_valid,
   input  logic [4:0]    cw_slot,
   input  logic [5:0]    cw_prim,
-  input  logic [5:0]    cw_tile,
-  input  logic [5:0]    cw_ticket,
-  input  logic [3:0]    cw_count,
   output logic          cw_ready,
   output logic [5:0]    prim_q_slot,
   input  logic          prim_q_done,
@@ -31,10 +28,6 @@ module pwl_allocator (
   output logic [7:0]    al_gran,
   output logic [9:0]    al_base,
   output logic [5:0]    al_count,
-  output logic [5:0]    al_tile,
-  output logic [5:0]    al_ticket,
-  output logic [3:0]    al_quads,
-  output logic [5:0]    al_prim,
   output logic [4:0]    al_buf_slot
 );
 
@@ -262,7 +255,7 @@ module pwl_allocator (
 
   // ALLOCATION OUTPUT
   logic        al_valid_q;
-  logic [56:0] al_data_q;
+  logic [34:0] al_data_q;
   logic        al_gclk;
 
   always_ff @(posedge clk) begin
@@ -281,12 +274,10 @@ module pwl_allocator (
   );
 
   always_ff @(posedge al_gclk) begin
-    al_data_q <= {win_index, win_slot, gran_warp_q, prim_q_base, prim_q_count,
-                  cw_tile, cw_ticket, cw_count, cw_prim, cw_slot};
+    al_data_q <= {win_index, win_slot, gran_warp_q, prim_q_base, prim_q_count, cw_slot};
   end
 
   assign al_valid = al_valid_q;
-  assign {al_core, al_core_slot, al_gran, al_base, al_count,
-          al_tile, al_ticket, al_quads, al_prim, al_buf_slot} = al_data_q;
+  assign {al_core, al_core_slot, al_gran, al_base, al_count, al_buf_slot} = al_data_q;
 
 endmodule

@@ -9,11 +9,29 @@ module pwl_launch (
   input  logic [7:0]     al_gran,
   input  logic [9:0]     al_base,
   input  logic [5:0]     al_count,
-  input  logic [5:0]     al_tile,
-  input  logic [5:0]     al_ticket,
-  input  logic [3:0]     al_quads,
-  input  logic [5:0]     al_prim,
   input  logic [4:0]     al_buf_slot,
+  output logic           wt_alloc_valid,
+  output logic [4:0]     wt_alloc_slot,
+  output logic [3:0]     wt_alloc_core_slot,
+  output logic [7:0]     wt_alloc_gran,
+  output logic [9:0]     wt_alloc_base,
+  output logic [5:0]     wt_alloc_count,
+  output logic [5:0]     wt_alloc_age,
+  output logic           wt_link_valid,
+  output logic [4:0]     wt_link_slot,
+  output logic [4:0]     wt_link_next,
+  output logic [4:0]     wt_follow_slot,
+  input  logic [4:0]     wt_follow_next,
+  output logic [4:0]     wt_read_slot,
+  input  logic [3:0]     wt_read_core_slot,
+  input  logic [7:0]     wt_read_gran,
+  input  logic [9:0]     wt_read_base,
+  input  logic [5:0]     wt_read_count,
+  input  logic [5:0]     wt_read_prim,
+  input  logic [5:0]     wt_read_tile,
+  input  logic [5:0]     wt_read_ticket,
+  input  logic [3:0]     wt_read_quads,
+  input  logic [5:0]     wt_read_age,
   input  logic [3:0]     lch_ready,
   output logic [3:0]     lch_valid,
   output logic [127:0]   lch_data,
@@ -21,31 +39,17 @@ module pwl_launch (
   output logic [6:0]     qb_rd_row,
   input  logic [63:0]    qb_rd_even,
   input  logic [63:0]    qb_rd_odd,
-  output logic [4*6-1:0] tk_chk_tile,
-  input  logic [4*6-1:0] tk_chk_ticket,
+  output logic [5:0]     tk_chk_tile,
+  input  logic [4:0]     tk_chk_ticket,
   output logic           tk_launch_valid,
   output logic [5:0]     tk_launch_tile,
+  output logic [4:0]     tk_launch_next,
   output logic           ws_free_valid,
   output logic [4:0]     ws_free_slot,
   output logic           warp_event
 );
 
   localparam int CORES = 4;
-  localparam int DEPTH = 16;
-  localparam int BUF_SLOTS = 32;
-
-  // Warp record, kept per buffer slot from allocation to launch
-  typedef struct packed {
-    logic [3:0] core_slot;
-    logic [7:0] gran;
-    logic [9:0] base;
-    logic [5:0] count;
-    logic [5:0] prim;
-    logic [5:0] tile;
-    logic [5:0] ticket;
-    logic [3:0] quads;
-    logic [5:0] age;
-  } warp_t;
 
   // Queue head: the fields that the choice needs, in flops
   typedef struct packed {
@@ -69,76 +73,41 @@ module pwl_launch (
     end
   end
 
-  // WARP TABLE
-  warp_t                record_q [BUF_SLOTS];
-  warp_t                record_in;
-  logic [BUF_SLOTS-1:0] record_gclk;
-  logic [4:0]           read_index;
-  warp_t                record_out;
-
-  assign record_in.core_slot = al_core_slot;
-  assign record_in.gran = al_gran;
-  assign record_in.base = al_base;
-  assign record_in.count = al_count;
-  assign record_in.prim = al_prim;
-  assign record_in.tile = al_tile;
-  assign record_in.ticket = al_ticket;
-  assign record_in.quads = al_quads;
-  assign record_in.age = age_q;
-
-  genvar slot;
-  generate
-    for (slot = 0; slot < BUF_SLOTS; slot++) begin : g_record
-      pwl_clock_gate u_record_gate (
-        .clk     (clk),
-        .en      (al_valid && al_buf_slot == 5'(slot)),
-        .test_en (scan_en),
-        .gclk    (record_gclk[slot])
-      );
-
-      warp_t value_q;
-
-      always_ff @(posedge record_gclk[slot]) begin
-        value_q <= record_in;
-      end
-
-      assign record_q[slot] = value_q;
-    end
-  endgenerate
-
-  assign record_out = record_q[read_index];
+  // WARP RECORD WRITE
+  assign wt_alloc_valid = al_valid;
+  assign wt_alloc_slot = al_buf_slot;
+  assign wt_alloc_core_slot = al_core_slot;
+  assign wt_alloc_gran = al_gran;
+  assign wt_alloc_base = al_base;
+  assign wt_alloc_count = al_count;
+  assign wt_alloc_age = age_q;
 
   // CORE QUEUES
-  logic [4:0]  entry_q [CORES][DEPTH];
-  logic [3:0]  write_ptr_q [CORES];
-  logic [3:0]  read_ptr_q [CORES];
-  logic [4:0]  used_q [CORES];
+  // Each core's waiting warps form a list through the records' links. first_q is the
+  // oldest warp not yet taken for the head, last_q the youngest.
+  logic [4:0]  waiting_q [CORES];
+  logic [4:0]  first_q [CORES];
+  logic [4:0]  last_q [CORES];
+  logic [4:0]  remain [CORES];
   logic [3:0]  head_valid_q;
   head_t       head_q [CORES];
   logic [3:0]  push;
+  logic [3:0]  go;
   logic [3:0]  pop;
-  logic [3:0]  bypass;
   logic [3:0]  reload;
-  logic [3:0]  head_load;
   logic [3:0]  head_gclk;
-  head_t       head_in [CORES];
-  head_t       al_head;
+  head_t       record_head;
   logic        load_desc_q;
   logic        pick;
   logic [1:0]  reload_core;
-  logic [4:0]  reload_slot;
-
-  assign al_head.slot = al_buf_slot;
-  assign al_head.tile = al_tile;
-  assign al_head.ticket = al_ticket;
-  assign al_head.quads = al_quads;
-  assign al_head.age = age_q;
+  logic [4:0]  read_index;
 
   // HEAD RELOAD
-  // A head that was popped reloads in two steps: its buffer slot is registered first, then
-  // its record is read. A reload never starts in a pick cycle, so its read never meets the
-  // descriptor read in the cycle after the pick.
+  // A head is loaded in two steps: its buffer slot is registered first, then its record is
+  // read. A reload never starts in a pick cycle, so its read never meets the descriptor
+  // read in the cycle after the pick.
   logic       reload_start;
+  logic       reload_go;
   logic       reload_pending_q;
   logic [1:0] reload_core_q;
   logic [4:0] reload_slot_q;
@@ -147,26 +116,27 @@ module pwl_launch (
     reload_start = 1'b0;
     reload_core = '0;
     for (int c = CORES - 1; c >= 0; c--) begin
-      if (!head_valid_q[c] && used_q[c] != 5'd0 && !(reload_pending_q && reload_core_q == 2'(c))) begin
+      if (!head_valid_q[c] && waiting_q[c] != 5'd0 && !(reload_pending_q && reload_core_q == 2'(c))) begin
         reload_start = 1'b1;
         reload_core = 2'(c);
       end
     end
   end
 
-  assign reload_slot = entry_q[reload_core][read_ptr_q[reload_core]];
+  assign reload_go = reload_start & ~pick;
+  assign wt_follow_slot = first_q[reload_core];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reload_pending_q <= 1'b0;
     end else begin
-      reload_pending_q <= reload_start & ~pick;
+      reload_pending_q <= reload_go;
     end
   end
 
   always_ff @(posedge clk) begin
     reload_core_q <= reload_core;
-    reload_slot_q <= reload_slot;
+    reload_slot_q <= first_q[reload_core];
   end
 
   always_comb begin
@@ -174,41 +144,31 @@ module pwl_launch (
     reload[reload_core_q] = reload_pending_q;
   end
 
+  // LIST UPDATE
+  // The link of the core's last warp is written only while another warp of that core is
+  // still waiting after this cycle's reload, so a link is never read in its write cycle.
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
       push[c] = al_valid & (al_core == 2'(c));
-      bypass[c] = push[c] & (used_q[c] == 5'd0);
-      head_load[c] = bypass[c] | reload[c];
-      if (bypass[c]) begin
-        head_in[c] = al_head;
-      end else begin
-        head_in[c].slot = reload_slot_q;
-        head_in[c].tile = record_out.tile;
-        head_in[c].ticket = record_out.ticket;
-        head_in[c].quads = record_out.quads;
-        head_in[c].age = record_out.age;
-      end
+      go[c] = reload_go & (reload_core == 2'(c));
+      remain[c] = waiting_q[c] - 5'(go[c]);
     end
   end
+
+  assign wt_link_valid = al_valid & (remain[al_core] != 5'd0);
+  assign wt_link_slot = last_q[al_core];
+  assign wt_link_next = al_buf_slot;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int c = 0; c < CORES; c++) begin
-        write_ptr_q[c] <= '0;
-        read_ptr_q[c] <= '0;
-        used_q[c] <= '0;
+        waiting_q[c] <= '0;
       end
       head_valid_q <= '0;
     end else begin
       for (int c = 0; c < CORES; c++) begin
-        if (push[c]) begin
-          write_ptr_q[c] <= write_ptr_q[c] + 4'd1;
-        end
-        if (pop[c]) begin
-          read_ptr_q[c] <= read_ptr_q[c] + 4'd1;
-        end
-        used_q[c] <= used_q[c] + 5'(push[c]) - 5'(pop[c]);
-        if (head_load[c]) begin
+        waiting_q[c] <= remain[c] + 5'(push[c]);
+        if (reload[c]) begin
           head_valid_q[c] <= 1'b1;
         end else if (pop[c]) begin
           head_valid_q[c] <= 1'b0;
@@ -219,20 +179,30 @@ module pwl_launch (
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CORES; c++) begin
-      for (int e = 0; e < DEPTH; e++) begin
-        if (push[c] && write_ptr_q[c] == 4'(e)) begin
-          entry_q[c][e] <= al_buf_slot;
-        end
+      if (push[c]) begin
+        last_q[c] <= al_buf_slot;
+      end
+      if (push[c] && remain[c] == 5'd0) begin
+        first_q[c] <= al_buf_slot;
+      end else if (go[c]) begin
+        first_q[c] <= wt_follow_next;
       end
     end
   end
+
+  // HEAD REGISTERS
+  assign record_head.slot = reload_slot_q;
+  assign record_head.tile = wt_read_tile;
+  assign record_head.ticket = wt_read_ticket;
+  assign record_head.quads = wt_read_quads;
+  assign record_head.age = wt_read_age;
 
   genvar core;
   generate
     for (core = 0; core < CORES; core++) begin : g_head
       pwl_clock_gate u_head_gate (
         .clk     (clk),
-        .en      (head_load[core]),
+        .en      (reload[core]),
         .test_en (scan_en),
         .gclk    (head_gclk[core])
       );
@@ -240,20 +210,69 @@ module pwl_launch (
       head_t value_q;
 
       always_ff @(posedge head_gclk[core]) begin
-        value_q <= head_in[core];
+        value_q <= record_head;
       end
 
       assign head_q[core] = value_q;
-
-      assign tk_chk_tile[core*6 +: 6] = head_q[core].tile;
     end
   endgenerate
 
+  // ORDER CHECK
+  // One order-table port checks the lowest unchecked head per cycle. A launch marks every
+  // head of its tile in the cycle that the table advances, and that takes precedence,
+  // because the port still reads the old ticket in that cycle.
+  logic [3:0] head_known_q;
+  logic [3:0] head_next_q;
+  logic [3:0] check_select;
+  logic [3:0] unknown;
+  logic       launch_valid_q;
+  logic [5:0] launch_tile_q;
+  logic [5:0] launch_ticket_q;
+  logic [5:0] launch_next;
+
+  assign unknown = head_valid_q & ~head_known_q;
+  assign check_select = unknown & (~unknown + 4'd1);
+  assign launch_next = launch_ticket_q + 6'd1;
+
+  always_comb begin
+    tk_chk_tile = '0;
+    for (int c = 0; c < CORES; c++) begin
+      tk_chk_tile = tk_chk_tile | ({6{check_select[c]}} & head_q[c].tile);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_known_q <= '0;
+    end else begin
+      for (int c = 0; c < CORES; c++) begin
+        if (reload[c]) begin
+          head_known_q[c] <= 1'b0;
+        end else if (check_select[c] || (launch_valid_q && head_q[c].tile == launch_tile_q)) begin
+          head_known_q[c] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CORES; c++) begin
+      if (launch_valid_q && head_q[c].tile == launch_tile_q) begin
+        head_next_q[c] <= head_q[c].ticket == launch_next;
+      end else if (check_select[c]) begin
+        head_next_q[c] <= head_q[c].ticket[4:0] == tk_chk_ticket;
+      end
+    end
+  end
+
   // WARP CHOICE
   // The bus takes the oldest head whose core was ready at the last edge and whose tile is
-  // next. Ready is taken from a register to keep the input port out of the choice.
+  // next. An unchecked head of a ready core may be next, so it holds off every younger
+  // head until its check. Ready is taken from a register to keep the input port out of
+  // the choice.
   logic [3:0] ready_q;
   logic       active_q;
+  logic [3:0] candidate;
   logic [3:0] eligible;
   logic       older [CORES][CORES];
   logic [3:0] winner;
@@ -270,8 +289,8 @@ module pwl_launch (
 
   always_comb begin
     for (int c = 0; c < CORES; c++) begin
-      eligible[c] = head_valid_q[c] & ready_q[c] & ~active_q &
-                    (head_q[c].ticket == tk_chk_ticket[c*6 +: 6]);
+      candidate[c] = head_valid_q[c] & ready_q[c] & ~active_q & (~head_known_q[c] | head_next_q[c]);
+      eligible[c] = candidate[c] & head_known_q[c];
     end
     for (int i = 0; i < CORES; i++) begin
       for (int j = 0; j < CORES; j++) begin
@@ -288,13 +307,13 @@ module pwl_launch (
       winner[c] = eligible[c];
       for (int j = 0; j < CORES; j++) begin
         if (j != c) begin
-          winner[c] = winner[c] & (~eligible[j] | older[c][j]);
+          winner[c] = winner[c] & (~candidate[j] | older[c][j]);
         end
       end
     end
   end
 
-  assign pick = |eligible;
+  assign pick = |winner;
   assign pop = winner;
   assign winner_index = {winner[3] | winner[2], winner[3] | winner[1]};
 
@@ -306,10 +325,8 @@ module pwl_launch (
   end
 
   // The launch ticket advances one cycle after the pick, which keeps the choice and the
-  // ticket increment out of one path. Picks are at least seven cycles apart.
-  logic       launch_valid_q;
-  logic [5:0] launch_tile_q;
-
+  // ticket increment out of one path. The launched warp's ticket was the tile's launch
+  // ticket, so the new value is that ticket plus one. Picks are at least seven cycles apart.
   always_ff @(posedge clk) begin
     if (rst) begin
       launch_valid_q <= 1'b0;
@@ -320,10 +337,12 @@ module pwl_launch (
 
   always_ff @(posedge clk) begin
     launch_tile_q <= winner_head.tile;
+    launch_ticket_q <= winner_head.ticket;
   end
 
   assign tk_launch_valid = launch_valid_q;
   assign tk_launch_tile = launch_tile_q;
+  assign tk_launch_next = launch_next[4:0];
 
   // ACTIVE WARP
   logic [1:0] active_core_q;
@@ -333,6 +352,7 @@ module pwl_launch (
 
   assign rows = 3'((active_quads_q + 4'd1) >> 1);
   assign read_index = load_desc_q ? active_slot_q : reload_slot_q;
+  assign wt_read_slot = read_index;
 
   always_ff @(posedge clk) begin
     if (pick) begin
@@ -402,10 +422,10 @@ module pwl_launch (
   assign keep_odd = {next_beat, 1'b0} - 4'd1 < active_quads_q;
   assign beat_data = {keep_odd ? row_data[127:64] : 64'd0, keep_even ? row_data[63:0] : 64'd0};
 
-  assign quad_mask = 8'hFF >> (4'd8 - record_out.quads);
-  assign descriptor = {70'd0, record_out.ticket, record_out.prim, quad_mask, record_out.quads,
-                       record_out.tile, record_out.count, record_out.base, record_out.gran,
-                       record_out.core_slot};
+  assign quad_mask = 8'hFF >> (4'd8 - wt_read_quads);
+  assign descriptor = {70'd0, wt_read_ticket, wt_read_prim, quad_mask, wt_read_quads,
+                       wt_read_tile, wt_read_count, wt_read_base, wt_read_gran,
+                       wt_read_core_slot};
 
   assign take_row = transfer & ~last_beat & row_present;
   assign next_to_bus = take_row & next_valid_q;

@@ -19,17 +19,21 @@ module pwl_packer (
   output logic [5:0]  warp_close_prim,
   output logic        prim_packed_valid,
   output logic [5:0]  prim_packed_slot,
+  output logic        wt_close_valid,
+  output logic [4:0]  wt_close_slot,
+  output logic [5:0]  wt_close_prim,
+  output logic [5:0]  wt_close_tile,
+  output logic [5:0]  wt_close_ticket,
+  output logic [3:0]  wt_close_quads,
+  output logic [4:0]  wt_prim_slot,
+  input  logic [5:0]  wt_prim,
   output logic        cw_valid,
   output logic [4:0]  cw_slot,
   output logic [5:0]  cw_prim,
-  output logic [5:0]  cw_tile,
-  output logic [5:0]  cw_ticket,
-  output logic [3:0]  cw_count,
   input  logic        cw_ready
 );
 
   localparam int SLOTS = 32;
-  localparam int ENTRY_BITS = 27;
 
   // Close event: close flag, packed flag, buffer slot, primitive, tile, quad count
   typedef struct packed {
@@ -179,8 +183,7 @@ module pwl_packer (
   end
 
   // EVENT ISSUE
-  logic                  push;
-  logic [ENTRY_BITS-1:0] push_entry;
+  logic push;
 
   assign push = event_valid_q[0] & event_q[0].close;
   assign tk_issue_valid = push;
@@ -189,24 +192,32 @@ module pwl_packer (
   assign warp_close_prim = event_q[0].prim;
   assign prim_packed_valid = event_valid_q[0] & event_q[0].packed_prim;
   assign prim_packed_slot = event_q[0].prim;
-  assign push_entry = {event_q[0].slot, event_q[0].prim, event_q[0].tile, tk_issue_ticket, event_q[0].count};
+
+  // The closing warp's fields go to its record, and the queue keeps only its slot.
+  assign wt_close_valid = push;
+  assign wt_close_slot = event_q[0].slot;
+  assign wt_close_prim = event_q[0].prim;
+  assign wt_close_tile = event_q[0].tile;
+  assign wt_close_ticket = tk_issue_ticket;
+  assign wt_close_quads = event_q[0].count;
 
   // CLOSED-WARP QUEUE
-  // The head is a registered copy of the oldest entry. Every queued warp holds a buffer
-  // slot, so the 32 entries never overflow.
-  logic [ENTRY_BITS-1:0] entry_q [SLOTS];
-  logic [4:0]            write_ptr_q;
-  logic [4:0]            read_ptr_q;
-  logic [5:0]            used_q;
-  logic                  head_valid_q;
-  logic [ENTRY_BITS-1:0] head_q;
-  logic                  pop;
-  logic [4:0]            next_ptr;
-  logic [5:0]            used_next;
-  logic                  head_load;
-  logic [ENTRY_BITS-1:0] head_next;
-  logic                  head_gclk;
-  logic [SLOTS-1:0]      entry_gclk;
+  // The head is a registered copy of the oldest entry, with its primitive read from the
+  // record. Every queued warp holds a buffer slot, so the 32 entries never overflow.
+  logic [4:0]       entry_q [SLOTS];
+  logic [4:0]       write_ptr_q;
+  logic [4:0]       read_ptr_q;
+  logic [5:0]       used_q;
+  logic             head_valid_q;
+  logic [4:0]       head_slot_q;
+  logic [5:0]       head_prim_q;
+  logic             pop;
+  logic [4:0]       next_ptr;
+  logic [5:0]       used_next;
+  logic             head_load;
+  logic             head_from_queue;
+  logic             head_gclk;
+  logic [SLOTS-1:0] entry_gclk;
 
   assign pop = head_valid_q & cw_ready;
   assign next_ptr = read_ptr_q + 5'd1;
@@ -218,7 +229,8 @@ module pwl_packer (
   assign used_popped = used_stay - 6'd1;
   assign used_next = pop ? used_popped : used_stay;
   assign head_load = pop | (push & ~head_valid_q);
-  assign head_next = (pop && used_q >= 6'd2) ? entry_q[next_ptr] : push_entry;
+  assign head_from_queue = pop && used_q >= 6'd2;
+  assign wt_prim_slot = entry_q[next_ptr];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -248,10 +260,10 @@ module pwl_packer (
         .gclk    (entry_gclk[slot])
       );
 
-      logic [ENTRY_BITS-1:0] value_q;
+      logic [4:0] value_q;
 
       always_ff @(posedge entry_gclk[slot]) begin
-        value_q <= push_entry;
+        value_q <= event_q[0].slot;
       end
 
       assign entry_q[slot] = value_q;
@@ -266,10 +278,12 @@ module pwl_packer (
   );
 
   always_ff @(posedge head_gclk) begin
-    head_q <= head_next;
+    head_slot_q <= head_from_queue ? entry_q[next_ptr] : event_q[0].slot;
+    head_prim_q <= head_from_queue ? wt_prim : event_q[0].prim;
   end
 
   assign cw_valid = head_valid_q;
-  assign {cw_slot, cw_prim, cw_tile, cw_ticket, cw_count} = head_q;
+  assign cw_slot = head_slot_q;
+  assign cw_prim = head_prim_q;
 
 endmodule
