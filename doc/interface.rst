@@ -350,7 +350,10 @@ descriptor is accepted it stays high for the four quad beats. If a core drops re
 beat until ready returns. This is a protocol error of the core.
 
 The launcher needs at most eight cycles per warp when the cores are ready, so it sustains one eight-quad warp every
-eight cycles.
+eight cycles. A warp's descriptor appears on ``lch_data`` at the earliest seven cycles after the cycle of its
+allocation decision. Release 1.0 took four, and release 1.1 adds two cycles to load a queue head from the warp's
+record and one to check its tile's launch ticket. The choice among queue heads is the same, because a head whose check
+is pending holds off every younger head of a ready core.
 
 Plane-equation reads
 --------------------
