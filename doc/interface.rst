@@ -174,8 +174,10 @@ For each quad:
 3. The quad is appended to the open warp, opening one if none is open. A warp that reaches eight quads closes.
 4. A quad with eop set closes the open warp, if any. Its primitive is then fully packed.
 
-A warp therefore holds quads of one primitive and one tile, in arrival order, and has one to eight quads. Warps are
-numbered per tile in closing order. The first warp of a tile after reset has ticket 0, and the ticket counts modulo 64.
+A warp therefore holds quads of one primitive and one tile, in arrival order, and has one to eight quads. The quad
+buffer holds 32 warps, each from its first quad until launch has read its quads. A quad is accepted only while a
+buffer slot is free, also a quad that joins the open warp, so at most 31 closed warps wait while the open warp holds
+the last slot. Warps are numbered per tile in closing order. The first warp of a tile after reset has ticket 0, and the ticket counts modulo 64.
 
 Setup beats
 -----------

@@ -474,3 +474,78 @@ def allocate(free_granules, free_slots, enable, core_mask, granules_per_warp):
     mask = free_slots[best] & SLOT_MASK
     slot = (mask & -mask).bit_length() - 1
     return best, slot
+
+
+def allocate_warps(count, free_granules, free_slots, enable, core_mask, granules_per_warp):
+    """(core, slot) of each of count warps in closing order, with no release in between.
+
+    The list stops at the first warp that does not fit, since later warps wait behind it.
+    """
+    free_granules = list(free_granules)
+    free_slots = list(free_slots)
+    choices = []
+    for _ in range(count):
+        choice = allocate(free_granules, free_slots, enable, core_mask, granules_per_warp)
+        if choice is None:
+            break
+        core, slot = choice
+        free_granules[core] -= granules_per_warp
+        free_slots[core] &= ~(1 << slot)
+        choices.append(choice)
+    return choices
+
+
+# LAUNCH CHOICE
+
+class LaunchQueues:
+    """Per-core launch queues and per-tile launch tickets, with the bus free whenever it is asked."""
+
+    def __init__(self):
+        self.warps = []
+        self.launched = []
+        self.next_ticket = [0] * TILES
+
+    def add(self, tile, ticket, core):
+        """Allocate one warp. Returns its index, which is its age."""
+        self.warps.append((tile, ticket, core))
+        self.launched.append(False)
+        return len(self.warps) - 1
+
+    def heads(self):
+        first = {}
+        for index, (_, _, core) in enumerate(self.warps):
+            if not self.launched[index] and core not in first:
+                first[core] = index
+        return first
+
+    def pick(self, ready_cores):
+        """The warp that the bus takes next, or None."""
+        heads = self.heads()
+        for index in sorted(heads.values()):
+            tile, ticket, core = self.warps[index]
+            if core in ready_cores and self.next_ticket[tile] == ticket:
+                return index
+        return None
+
+    def launch(self, index):
+        tile, ticket, _ = self.warps[index]
+        self.launched[index] = True
+        self.next_ticket[tile] = (ticket + 1) % TICKET_MODULUS
+
+    def run(self, ready_cores):
+        """Launch until no head of a ready core is next. Returns the indices in launch order."""
+        order = []
+        while True:
+            index = self.pick(ready_cores)
+            if index is None:
+                return order
+            self.launch(index)
+            order.append(index)
+
+
+def launch_sequence(warps, ready_cores):
+    """warps: (tile, ticket, core) in allocation order, with every tile's launch ticket at 0."""
+    queues = LaunchQueues()
+    for tile, ticket, core in warps:
+        queues.add(tile, ticket, core)
+    return queues.run(set(ready_cores))

@@ -28,6 +28,13 @@ model = ["rtl/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+# BENCHES
+[[extra_bench]]
+top = "pwl_launch_order_tb"
+files = ["tests/pwl_launch_order_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # SCAN
 # The chains shift in the shift mode only, but the scan ports keep half of their chain's clock period in the
 # functional mode too, so that no scan path is left unconstrained there.

@@ -597,3 +597,163 @@ ALLOCATION_CASES = [
 @pytest.mark.parametrize("granules, slots, enable, mask, per_warp, choice", ALLOCATION_CASES)
 def test_allocation(granules, slots, enable, mask, per_warp, choice):
     assert model.allocate(granules, slots, enable, mask, per_warp) == choice
+
+
+# ALLOCATION WITHOUT RELEASES
+
+ALLOCATION_RUNS = [
+    # count, free granules, free slots, core mask, granules per warp, choices
+    (8, [128] * 4, [0xFFFF] * 4, 0xF, 8,
+     [(0, 0), (1, 0), (2, 0), (3, 0), (0, 1), (1, 1), (2, 1), (3, 1)]),
+    (5, [112, 112, 120, 120], [0xFFFC, 0xFFFC, 0xFFFE, 0xFFFE], 0xF, 24,
+     [(2, 1), (3, 1), (0, 2), (1, 2), (2, 2)]),
+    (20, [256] * 4, [0xFFFF] * 4, 0x1, 8, [(0, slot) for slot in range(16)]),
+    (6, [128] * 4, [0xFFFF] * 4, 0x3, 48, [(0, 0), (1, 0), (0, 1), (1, 1)]),
+    (3, [128] * 4, [0xFFFF] * 4, 0xA, 1, [(1, 0), (3, 0), (1, 1)]),
+]
+
+
+@pytest.mark.parametrize("count, granules, slots, mask, per_warp, choices", ALLOCATION_RUNS)
+def test_allocation_run(count, granules, slots, mask, per_warp, choices):
+    assert model.allocate_warps(count, granules, slots, 1, mask, per_warp) == choices
+
+
+def test_allocation_run_stops_at_the_first_misfit():
+    assert model.allocate_warps(4, [128] * 4, [0xFFFF] * 4, 0, 0xF, 8) == []
+    assert model.allocate_warps(3, [10, 8, 0, 0], [0xFFFF] * 4, 1, 0xF, 10) == [(0, 0)]
+    assert model.allocate_warps(3, [20, 8, 0, 0], [0xFFFF] * 4, 1, 0xF, 10) == [(0, 0), (0, 1)]
+    assert model.allocate_warps(3, [128] * 4, [0x0001, 0, 0, 0], 1, 0xF, 10) == [(0, 0)]
+
+
+# LAUNCH CHOICE
+
+# warps (tile, ticket, core) in allocation order, cores held ready, launch order
+LAUNCH_CASES = [
+    # the testbench's hand case: four cores in turn, core 1 held off
+    ([(5, 0, 0), (7, 0, 1), (5, 1, 2), (9, 0, 3), (7, 1, 0), (9, 1, 1), (5, 2, 2), (11, 0, 3)],
+     {0, 2, 3}, [0, 2, 3, 6, 7]),
+    ([(5, 0, 0), (7, 0, 1), (5, 1, 2), (9, 0, 3), (7, 1, 0), (9, 1, 1), (5, 2, 2), (11, 0, 3)],
+     {0, 1, 2, 3}, [0, 1, 2, 3, 4, 5, 6, 7]),
+    # one step of the testbench's single-core round
+    ([(20, 0, 0), (20, 1, 0), (21, 0, 0)], {0}, [0, 1, 2]),
+    # a head that waits for its tile blocks the younger warps of its core
+    ([(3, 0, 1), (3, 1, 0), (4, 0, 0)], {0}, []),
+    # a younger warp of another tile passes
+    ([(6, 0, 0), (6, 1, 1), (8, 0, 2)], {1, 2}, [2]),
+    # two heads ready and next: the older goes first
+    ([(2, 0, 3), (1, 0, 2), (2, 1, 1), (1, 1, 0)], {0, 1, 2, 3}, [0, 1, 2, 3]),
+    ([(2, 0, 3), (1, 0, 2), (2, 1, 1), (1, 1, 0)], {0, 1, 2}, [1, 3]),
+    ([], {0, 1, 2, 3}, []),
+]
+
+
+@pytest.mark.parametrize("warps, ready, order", LAUNCH_CASES)
+def test_launch_cases(warps, ready, order):
+    assert model.launch_sequence(warps, ready) == order
+
+
+def wrong_orders(order):
+    """Orders that differ from a case's expected one: adjacent swaps, a dropped or an extra launch, the reverse."""
+    wrong = []
+    for index in range(len(order) - 1):
+        swapped = list(order)
+        swapped[index], swapped[index + 1] = swapped[index + 1], swapped[index]
+        wrong.append(swapped)
+    if order:
+        wrong.append(order[:-1])
+        wrong.append(order[::-1])
+    wrong.append(order + [len(order) + 100])
+    return [candidate for candidate in wrong if candidate != order]
+
+
+class YoungestFirst(model.LaunchQueues):
+    """The rule with the age comparison inverted, to show that the cases catch it."""
+
+    def pick(self, ready_cores):
+        heads = self.heads()
+        for index in sorted(heads.values(), reverse=True):
+            tile, ticket, core = self.warps[index]
+            if core in ready_cores and self.next_ticket[tile] == ticket:
+                return index
+        return None
+
+
+def test_launch_cases_can_fail():
+    for warps, ready, order in LAUNCH_CASES:
+        for wrong in wrong_orders(order):
+            assert model.launch_sequence(warps, ready) != wrong
+    for count, granules, slots, mask, per_warp, choices in ALLOCATION_RUNS:
+        for wrong in wrong_orders(choices):
+            assert model.allocate_warps(count, granules, slots, 1, mask, per_warp) != wrong
+    caught = 0
+    for warps, ready, order in LAUNCH_CASES:
+        queues = YoungestFirst()
+        for warp in warps:
+            queues.add(*warp)
+        caught += queues.run(set(ready)) != order
+    assert caught >= 3
+
+
+def test_launch_phases_keep_state():
+    warps = [(5, 0, 0), (7, 0, 1), (5, 1, 2), (9, 0, 3), (7, 1, 0), (9, 1, 1), (5, 2, 2), (11, 0, 3)]
+    queues = model.LaunchQueues()
+    for warp in warps:
+        queues.add(*warp)
+    assert queues.run({0, 2, 3}) == [0, 2, 3, 6, 7]
+    assert queues.run({0, 2, 3}) == []
+    assert queues.run({0, 1, 2, 3}) == [1, 4, 5]
+    assert queues.next_ticket[5] == 3 and queues.next_ticket[7] == 2 and queues.next_ticket[11] == 1
+
+
+def test_launch_tickets_wrap():
+    queues = model.LaunchQueues()
+    queues.next_ticket[3] = 63
+    for warp in [(3, 63, 0), (3, 0, 1), (3, 1, 0)]:
+        queues.add(*warp)
+    assert queues.run({0}) == [0]
+    assert queues.run({0, 1}) == [1, 2]
+    assert queues.next_ticket[3] == 2
+
+
+def oldest_eligible(tiles, cores, ready, launched):
+    """The rule without tickets: a warp is next when every older warp of its tile has launched."""
+    for index in range(len(tiles)):
+        if index in launched or cores[index] not in ready:
+            continue
+        older = range(index)
+        if any(cores[other] == cores[index] and other not in launched for other in older):
+            continue
+        if any(tiles[other] == tiles[index] and other not in launched for other in older):
+            continue
+        return index
+    return None
+
+
+def test_launch_choice_against_closing_order():
+    rng = random.Random(11)
+    for _ in range(300):
+        quads = []
+        for _ in range(rng.randint(1, 12)):
+            for _ in range(rng.randint(0, 12)):
+                quads.append(quad(rng.choice([0, 1, 0xFFFF]), rng.choice([1, 2, 3, 40])))
+            quads.append(quad(rng.choice([0, 2]), rng.choice([1, 2, 3, 40]), eop=1))
+        warps = model.pack_quads(quads)[:32]
+        choices = model.allocate_warps(len(warps), [128] * 4, [0xFFFF] * 4, 1, rng.randint(1, 15), rng.randint(1, 16))
+        warps = warps[:len(choices)]
+        tiles = [warp.tile for warp in warps]
+        cores = [core for core, _ in choices]
+        ready = {core for core in range(4) if rng.random() < 0.5}
+
+        queues = model.LaunchQueues()
+        for warp, core in zip(warps, cores):
+            queues.add(warp.tile, warp.ticket, core)
+        first = queues.run(ready)
+        rest = queues.run({0, 1, 2, 3})
+
+        launched = set()
+        for index in first:
+            assert index == oldest_eligible(tiles, cores, ready, launched)
+            launched.add(index)
+        assert oldest_eligible(tiles, cores, ready, launched) is None
+        assert rest == sorted(set(range(len(warps))) - launched)
+        assert model.launch_order_legal(tiles, first + rest)
