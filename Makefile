@@ -238,5 +238,30 @@ scan-sim:
 four-state:
 	$(PYTHON) scripts/four_state.py --odb $(SCAN_ODB) --work build/scan/four_state $(FOUR_STATE_ARGS)
 
+# NEW-LOGIC MUTANTS
+# Hand-chosen mutants of release 1.1's launch path (tests/cases/new_logic_mutants.toml), each built with Verilator
+# and run through every bench run of design.json and of each [[extra_bench]]. The target fails when one survives.
+NEW_LOGIC_WORK ?= build/new_logic_mutants
+NEW_LOGIC_JOBS ?= 4
+NEW_LOGIC_MUTANTS = $(PYTHON) scripts/new_logic_mutants.py -j $(NEW_LOGIC_JOBS)
+NEW_LOGIC_BAD = $(NEW_LOGIC_MUTANTS) --list tests/cases/new_logic_mutants_bad.toml --work $(NEW_LOGIC_WORK)/bad
+
+.PHONY: new-logic-mutants new-logic-mutants-bad
+
+new-logic-mutants:
+	$(NEW_LOGIC_MUTANTS) --work $(NEW_LOGIC_WORK)/list
+
+# A mutant of the age table's diagonal, which the choice never reads, must be reported as a survivor, and a mutant
+# whose text is not in the RTL must stop the script before any build.
+new-logic-mutants-bad:
+	mkdir -p $(NEW_LOGIC_WORK)/bad
+	{ $(NEW_LOGIC_BAD) --only older-diagonal; echo "exit status $$?"; } | tee $(NEW_LOGIC_WORK)/bad/dead.log
+	grep -q '^exit status 1$$' $(NEW_LOGIC_WORK)/bad/dead.log
+	grep -q ' older-diagonal .* SURVIVED$$' $(NEW_LOGIC_WORK)/bad/dead.log
+	{ $(NEW_LOGIC_BAD) --only missing-text; echo "exit status $$?"; } | tee $(NEW_LOGIC_WORK)/bad/missing.log
+	grep -q '^exit status 1$$' $(NEW_LOGIC_WORK)/bad/missing.log
+	grep -q 'ERROR missing-text: .* 0 times' $(NEW_LOGIC_WORK)/bad/missing.log
+	@echo "new-logic-mutants-bad: the dead mutant survived and the missing text was refused"
+
 include flow/views.mk
 include flow/picture.mk

@@ -77,7 +77,7 @@ band north of the banks.
    :header-rows: 1
 
    * - figure after detailed placement
-     - 1.0 (place-1, run 2)
+     - place-1, run 2 (two lanes)
      - 1.1
    * - setup WNS at SS, scan flops, OCV and uncertainty
      - +85.8 ps
@@ -85,11 +85,14 @@ band north of the banks.
    * - TNS
      - 0
      - 0
-   * - utilization
-     - 52.1%
+   * - core
+     - 217.7 x 136.1 um (two lanes)
+     - 210.8 x 131.8 um
+   * - placed utilization
+     - 52.2%
      - 51.8% (``check_floorplan``)
    * - slice registers, farthest from site
-     - 1.38 um
+     - 1.38 um, 4,278 registers
      - 1.38 um, 4,230 registers
    * - floorplan and scan check
      - pass
