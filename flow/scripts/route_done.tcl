@@ -6,6 +6,16 @@ global_route -start_incremental
 shift_hold::repair -global_routing
 global_route -end_incremental
 
+# PORT-PATH HOLD
+source [file join [file dirname [info script]] port_hold.tcl]
+estimate_parasitics -global_routing
+port_hold::summary before
+global_route -start_incremental
+port_hold::repair
+global_route -end_incremental
+estimate_parasitics -global_routing
+port_hold::summary after
+
 # CONGESTION MAP
 # The heat map is populated only when the router runs with the GUI's data source, so a batch run may find it empty.
 # The picture is then drawn from the route guides instead (congestion_picture.py).

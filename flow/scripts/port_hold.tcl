@@ -1,0 +1,104 @@
+# PORT-PATH HOLD
+# The global router's estimate puts more delay on the long wires behind the input ports' buffers than the extraction
+# of the routed block finds. Paths from input ports are therefore repaired once more, with every minimum input delay
+# lowered by the margin below and a hold margin of 0, so that no other endpoint is touched. OpenSTA has no command
+# that returns an input delay, and one with a reference pin can't be unset, so the delays are taken from write_sdc
+# and set again from its lines afterwards. The constraints written after the repair must equal those written before.
+namespace eval port_hold {
+    # On the long wire behind a port buffer the estimate gave 16.3 ps more hold slack than the extraction found
+    # (scan_in[3] at the slow corner, signoff-4, the cause of the one miss). No other path at that corner lost more
+    # than 8.7 ps, and no port path at the fast corner more than 11.8 ps. The 20 ps cover that drift and leave about
+    # 4 ps for a parent's flat timing.
+    variable margin 20 ;# ps
+
+    proc write_constraints {name} {
+        set path [file join $::env(OBJECTS_DIR) $name]
+        write_sdc -no_timestamp $path
+        set handle [open $path]
+        set text [read $handle]
+        close $handle
+        return $text
+    }
+
+    # Input delays that set a minimum, as {value options} pairs. write_sdc gives every one -add_delay, and a single
+    # line without -min or -max where both are equal.
+    proc min_input_delays {text} {
+        set found {}
+        foreach line [split $text "\n"] {
+            if {![string match {set_input_delay *} $line]} {
+                continue
+            }
+            if {![regexp {^set_input_delay (-?[0-9]+\.[0-9]+) (-clock .* -add_delay .*)$} $line -> value options]} {
+                error "port_hold: input delay not read: $line"
+            }
+            if {![regexp { -max } $options]} {
+                lappend found [list $value $options]
+            }
+        }
+        if {![llength $found]} {
+            error "port_hold: the constraints set no minimum input delay"
+        }
+        return $found
+    }
+
+    # Lowered by -add_delay, which keeps the smaller minimum on the same clock edge and reference pin.
+    proc lower {delays margin} {
+        foreach delay $delays {
+            lassign $delay value options
+            if {![regexp { -min } $options]} {
+                set options "-min $options"
+            }
+            eval set_input_delay [expr {$value - $margin}] $options
+        }
+    }
+
+    # Set again without -add_delay, which replaces the value.
+    proc restore {delays} {
+        foreach delay $delays {
+            lassign $delay value options
+            eval set_input_delay $value [string map {{ -add_delay} {}} $options]
+        }
+    }
+
+    proc compare {before after} {
+        if {$before ne $after} {
+            error "port_hold: the constraints after the repair differ from those before it\
+                (port_hold_before.sdc, port_hold_after.sdc in $::env(OBJECTS_DIR))"
+        }
+    }
+
+    # Worst hold slack of the paths from input ports in ps, and their endpoints below the margin.
+    proc port_paths {corner margin} {
+        set inputs [all_inputs -no_clocks]
+        set worst [lindex [find_timing_paths -path_delay min -corner $corner -from $inputs -sort_by_slack] 0]
+        set worst [sta::time_sta_ui [$worst slack]]
+        set below [find_timing_paths -path_delay min -corner $corner -from $inputs -group_path_count 100000 \
+                       -endpoint_path_count 1 -slack_max $margin]
+        return [list $worst [llength $below]]
+    }
+
+    proc summary {label} {
+        variable margin
+        foreach corner {slow fast} {
+            lassign [port_paths $corner $margin] worst below
+            puts [format "port_hold: %s, %s: port paths worst hold %.2f ps, %d endpoints below %g ps" \
+                      $label $corner $worst $below $margin]
+        }
+        puts [format "port_hold: %s: setup WNS %.2f ps, hold WNS %.2f ps, %d instances" $label \
+                  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+                  [llength [[ord::get_db_block] getInsts]]]
+    }
+
+    proc repair {} {
+        variable margin
+        set before [write_constraints port_hold_before.sdc]
+        set delays [min_input_delays $before]
+        lower $delays $margin
+        unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+        repair_timing -hold -hold_margin 0 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+        set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+        detailed_placement
+        restore $delays
+        compare $before [write_constraints port_hold_after.sdc]
+    }
+}
