@@ -240,9 +240,11 @@ tracks) and the width a multiple of 0.432 um. Of the two heights on that grid ne
 the one whose utilization comes closer to 52%, so it snaps to the nearest step, up or down. One step changes the
 utilization by about 1.6 points here.
 
-The one-lane netlist (59,423 cells, 12,489 flops) has 8,926 um2 of standard cells with scan flops and 6,180 um2 of
-macros. The core comes out at 214.272 x 133.920 um at 52.6% (the step above gives 51.0%), in a die of 218.592 x
-138.240 um, 30,218 um2 against the specification's 31,176 um2. The two-lane netlist had a core of 217.7 x 136.1 um.
+The 1.1 netlist (53,472 cells, 11,545 flops) has 8,150 um2 of standard cells with scan flops and 6,180 um2 of
+macros. The core comes out at 210.816 x 131.760 um at 51.6%, in a die of 215.136 x 136.080 um, 29,276 um2 against
+the specification's 30,219 um2. Release 1.0 (59,423 cells, 12,489 flops, 8,926 um2) had a core of 214.272 x
+133.920 um at 52.6% and a die of 218.592 x 138.240 um (30,218 um2), and the two-lane netlist a core of 217.7 x
+136.1 um.
 
 - The four attribute banks (16.72 x 84.0 um) stand in one row in the middle, mirrored (MY) so that their pins face
   east, each with a channel on its pin side for its write staging register and its read-return slice. The channels
