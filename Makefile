@@ -36,9 +36,12 @@ synth:
 floorplan: synth
 	$(STAGE_INPUTS) run floorplan -- $(ORFS) floorplan
 
+PLACE_STAGE = $(STAGE_INPUTS) run place -- $(ORFS) place
+PLACE_CHECK = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
+
 place: floorplan
-	$(STAGE_INPUTS) run place -- $(ORFS) place
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_place.tcl RUN_LOG_NAME_STEM=3_6_check_place
+	$(PLACE_STAGE)
+	$(PLACE_CHECK)
 
 cts: place
 	$(STAGE_INPUTS) run cts -- $(ORFS) cts
@@ -203,12 +206,23 @@ clean:
 	rm -rf $(WORK)
 
 # CONTINUOUS INTEGRATION
-# The function checks and the flow through placement run side by side. ORFS itself runs one step at a time,
-# since its makefile is not safe for parallel jobs.
+# The model tests, the function checks and the flow start together, and the flow is the longest of the three.
+# Once the block is placed, the placement gate, the floorplan check and the early sign-off run read it side by side.
+# ORFS itself runs one step at a time, since its makefile is not safe for parallel jobs. Placement runs alone, so
+# the flow gets all cores of the machine but one.
+CI_CORES ?= 14
 SIGNOFF_CORES ?= 6
 MODEL_PYTHON ?= /usr/bin/python3
 
-.PHONY: ci ci-model ci-function ci-flow
+# The metric reports of ORFS take about a third of placement, and nothing in CI reads them. Skipping them leaves
+# every database unchanged, so the stage records leave the switch out, as they do NUM_CORES.
+CI_FLOW = NUM_CORES=$(CI_CORES) SKIP_REPORT_METRICS=1
+
+.PHONY: ci ci-model ci-function ci-flow ci-place ci-check-place ci-early
+
+ci:
+	$(MAKE) -j3 ci-model ci-function ci-flow
+	@echo "ci: 3 passed, 0 failed"
 
 ci-model:
 	$(MODEL_PYTHON) -m pytest -q tests/test_model.py
@@ -217,13 +231,19 @@ ci-function:
 	signoff run signoff/pwl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
 ci-flow:
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	signoff run signoff/pwl.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+	$(MAKE) floorplan $(CI_FLOW)
+	$(MAKE) ci-place $(CI_FLOW)
+	$(MAKE) -j3 ci-check-place check-floorplan ci-early $(CI_FLOW)
 
-ci: ci-model
-	$(MAKE) -j2 ci-function ci-flow
-	@echo "ci: 3 passed, 0 failed"
+# The two steps of the place target, run apart so that the gate can run beside the other checks
+ci-place:
+	$(PLACE_STAGE)
+
+ci-check-place:
+	$(PLACE_CHECK)
+
+ci-early:
+	signoff run signoff/pwl.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
 
 # GATE SIMULATION
 # Scan shift and four-state reset checks on a netlist written from SCAN_ODB. SCAN_SIM_ARGS and FOUR_STATE_ARGS take
