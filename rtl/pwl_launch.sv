@@ -411,7 +411,6 @@ module pwl_launch (
   logic         next_fill;
   logic         data_load;
   logic         data_gclk;
-  logic         next_gclk;
 
   assign transfer = |(valid_q & lch_ready);
   assign last_beat = beat_q == 3'd4;
@@ -480,15 +479,13 @@ module pwl_launch (
     data_q <= load_desc_q ? descriptor : beat_data;
   end
 
-  pwl_clock_gate u_next_gate (
-    .clk     (clk),
-    .en      (next_fill),
-    .test_en (scan_en),
-    .gclk    (next_gclk)
-  );
-
-  always_ff @(posedge next_gclk) begin
-    next_data_q <= {qb_rd_odd, qb_rd_even};
+  // The next row takes a load enable, not a clock gate. Its load depends on lch_ready,
+  // which arrives 625 ps into the cycle, and a gate's enable must settle before the
+  // gate's own clock, which comes well ahead of the registers' mean arrival.
+  always_ff @(posedge clk) begin
+    if (next_fill) begin
+      next_data_q <= {qb_rd_odd, qb_rd_even};
+    end
   end
 
   // WARP EVENT

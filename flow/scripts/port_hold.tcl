@@ -11,6 +11,11 @@ namespace eval port_hold {
     # 4 ps for a parent's flat timing.
     variable margin 20 ;# ps
 
+    # The repair's own setup guard is not kept once the buffers are placed and routed. With a guard of 0 the
+    # intake's ras_ready lost 31.5 ps of setup on 1.0's global route and fell to -11.8 ps on 1.1's, so the repair
+    # keeps 30 ps of setup slack and leaves such a path below the hold margin instead.
+    variable setup_guard 30 ;# ps
+
     proc write_constraints {name} {
         set path [file join $::env(OBJECTS_DIR) $name]
         write_sdc -no_timestamp $path
@@ -91,11 +96,12 @@ namespace eval port_hold {
 
     proc repair {} {
         variable margin
+        variable setup_guard
         set before [write_constraints port_hold_before.sdc]
         set delays [min_input_delays $before]
         lower $delays $margin
         unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-        repair_timing -hold -hold_margin 0 -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+        repair_timing -hold -hold_margin 0 -setup_margin $setup_guard -verbose
         set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
         detailed_placement
         restore $delays
