@@ -45,9 +45,9 @@ The endpoint is the enable of the clock gate of launch's next-row register, both
 The input delay counts from the mean clock arrival at the registers (506.7 ps here), and the gate takes its clock at
 278.5 ps, from a leaf of the register tree. Of the 625 ps that the budget leaves inside the block, the gate's early
 clock, its 79 ps setup and the uncertainty take 347 ps, and the seven cells from ``lch_ready`` to the enable take the
-rest and 47 ps more. The load condition of the next row depends on the beat transfer, so on ``lch_ready``. The
-registers behind the 1.1 warp records' 96 clock gates and the port-register taps put the free branch's mean 32 ps
-later after the taps (1.0: 21 ps), which moved the reference up and left this path 47 ps short of 1.0's.
+rest and 47 ps more. The load condition of the next row depends on the beat transfer, so on ``lch_ready``. At the
+fast corner the tree's taps step moved the free registers' mean arrival 32 ps later (1.0: 21 ps), which raises the
+reference, and the path came out 47 ps short of 1.0's. We did not separate the causes further.
 
 Fix (82120a9): the next-row register loads on a plain enable. Its 128 flops take their clock at the leaves, near the
 mean, and lose no setup to a gate, at the cost of 128 multiplexers and of clocking the register in every cycle. The

@@ -38,6 +38,7 @@ class Mutant:
     file: str
     text: str
     replace: str
+    survives: str = ""
     line: int = 0
 
 
@@ -110,11 +111,15 @@ def read_benches(design, config):
 def read_mutants(path, only):
     entries = read_toml(path).get("mutant", [])
     mutants = []
+    keys = {"name", "file", "text", "replace"}
     for number, entry in enumerate(entries, 1):
-        keys = {"name", "file", "text", "replace"}
-        if set(entry) != keys:
-            raise SetupError(f"{path}: mutant {number} has keys {sorted(entry)}, expected {sorted(keys)}")
-        mutants.append(Mutant(entry["name"], entry["file"], entry["text"], entry["replace"]))
+        if not keys <= set(entry) <= keys | {"survives"}:
+            raise SetupError(f"{path}: mutant {number} has keys {sorted(entry)}, expected {sorted(keys)} "
+                             f"and optionally survives")
+        reason = entry.get("survives", "")
+        if "survives" in entry and (not isinstance(reason, str) or not reason.strip()):
+            raise SetupError(f"{path}: mutant {number} has survives = {reason!r}, expected the reason as text")
+        mutants.append(Mutant(entry["name"], entry["file"], entry["text"], entry["replace"], reason.strip()))
 
     names = [mutant.name for mutant in mutants]
     repeated = sorted({name for name in names if names.count(name) > 1})
@@ -377,6 +382,8 @@ def main():
         # MUTANT RUNS
         jobs = [pool.submit(try_mutant, number, mutant, context) for number, mutant in enumerate(mutants, 1)]
         survivors = []
+        listed = []
+        wrongly_listed = []
         errors = []
         width = max(len(mutant.name) for mutant in mutants)
         for number, (mutant, job) in enumerate(zip(mutants, jobs), 1):
@@ -387,17 +394,31 @@ def main():
                 errors.append(mutant.name)
                 print(f"{number:2d} {mutant.name:<{width}} {place:<24} ERROR {error}", flush=True)
                 continue
-            if not caught:
-                survivors.append(mutant.name)
-            print(f"{number:2d} {mutant.name:<{width}} {place:<24} {verdict(caught, total_runs)}", flush=True)
+            # A listed survivor was shown to be equivalent to the design, so a run that catches it means the
+            # listing is wrong.
+            if mutant.survives and caught:
+                wrongly_listed.append(mutant.name)
+                result = f"ERROR listed as a survivor but {verdict(caught, total_runs)}"
+            elif mutant.survives:
+                listed.append(mutant.name)
+                result = f"survived as listed: {mutant.survives}"
+            else:
+                if not caught:
+                    survivors.append(mutant.name)
+                result = verdict(caught, total_runs)
+            print(f"{number:2d} {mutant.name:<{width}} {place:<24} {result}", flush=True)
 
-    caught_count = len(mutants) - len(survivors) - len(errors)
-    summary = f"{caught_count} of {len(mutants)} caught, {len(survivors)} survived, {len(errors)} could not run"
+    caught_count = len(mutants) - len(survivors) - len(listed) - len(wrongly_listed) - len(errors)
+    summary = (f"{caught_count} of {len(mutants)} caught, {len(listed)} listed survivors, {len(survivors)} survived, "
+               f"{len(wrongly_listed)} listed but caught, {len(errors)} could not run")
     if survivors:
         summary += f"; survivors: {', '.join(survivors)}"
-    print(f"new_logic_mutants: {'FAIL' if survivors or errors else 'PASS'}, {summary} "
+    if wrongly_listed:
+        summary += f"; listed but caught: {', '.join(wrongly_listed)}"
+    failed = survivors or wrongly_listed or errors
+    print(f"new_logic_mutants: {'FAIL' if failed else 'PASS'}, {summary} "
           f"({(time.time() - start) / 60:.1f} min, logs in {work})")
-    return 1 if survivors or errors else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

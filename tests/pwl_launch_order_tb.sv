@@ -762,6 +762,109 @@ module pwl_launch_order_tb;
     end_round();
   endtask
 
+  // TEST: TICKET SIXTEEN AHEAD
+  // A head whose ticket is 16 above its tile's launch ticket matches it in the low four bits, so only the fifth bit
+  // keeps it back. Core 0 takes 16 warps and is then full. With early = 0 they are all of tile T, and the 17th warp
+  // of T goes to core 1 while only core 1 is ready. Otherwise core 0 launches its first early warps of T and then
+  // stops at a warp of tile U, whose previous ticket waits on core 2, and core 3 takes early + 1 more warps of T
+  // before the one for core 1. Keep early below 14, so that the round allocates at most 32 warps. The heads' six-bit
+  // ages order warps correctly only up to 31 allocations apart.
+  task automatic ticket_ahead_round(input int early);
+    int         tile;
+    int         other;
+    int         last;
+    logic [3:0] ready;
+    tile = urange(0, 63);
+    other = (tile + urange(1, 63)) % 64;
+    set_gran_core(128);
+    round_begin();
+
+    if (early > 0) begin
+      configure(4'h4, 8);
+      single(other, urange(1, 8));
+      add_primitive();
+      wait_taken(MAX_WARPS);
+      cycles(48);
+    end
+
+    configure(4'h1, 8);
+    for (int i = 0; i < 16; i++) begin
+      single((early > 0 && i == early) ? other : tile, urange(1, 8));
+      add_primitive();
+    end
+    wait_taken(MAX_WARPS);
+    cycles(48);
+    if (early > 0) run_phase(4'b0001);
+
+    configure(4'h8, 8);
+    for (int i = 0; i < (early > 0 ? early + 1 : 0); i++) begin
+      single(tile, urange(1, 8));
+      add_primitive();
+    end
+    wait_taken(MAX_WARPS);
+    cycles(48);
+    configure(4'h2, 8);
+    single(tile, urange(1, 8));
+    add_primitive();
+    wait_taken(MAX_WARPS);
+    cycles(48);
+
+    last = warp_total - 1;
+    ready = (early > 0) ? 4'b0011 : 4'b0010;
+    plan(ready);
+    if (warp_core[last] != 1 || (warp_ticket[last] - launch_ticket[tile] + 64) % 64 != 16 || plan_count != 0)
+      fail($sformatf("bench error: ticket %0d of tile %0d on core %0d, launch ticket %0d, %0d launches by the rule",
+                     warp_ticket[last], tile, warp_core[last], launch_ticket[tile], plan_count));
+    note($sformatf("ticket ahead, %0d launched early: tile %0d ticket %0d on core 1, launch ticket %0d, lch_ready %b",
+                   early, tile, warp_ticket[last], launch_ticket[tile], ready));
+    run_phase(ready);
+    run_phase(4'hF);
+    end_round();
+    configure(4'hF, 8);
+  endtask
+
+  // TEST: OLD HEAD AGAINST A NEW ONE
+  // Core 0 holds warp A of tile X and then the first of two warps of tile Z. It is not ready while 32 warps of
+  // tile Y launch through cores 2 and 3, and the second warp of Z then goes to core 1, which is ready. Core 0
+  // becomes ready from 0 to 11 cycles after that warp's quad is taken. A is 34 allocations older than the new head,
+  // so its six-bit age reads younger, and at one offset the new head's pending check holds A back for a cycle.
+  // The new head is not next, so A must still launch first.
+  task automatic old_head_round(input int offset);
+    int tile;
+    tile = urange(0, 63);
+    set_gran_core(128);
+    round_begin();
+    lch_ready = 4'b1110;
+
+    configure(4'h1, 8);
+    single(tile, urange(1, 8));
+    add_primitive();
+    single((tile + 2) % 64, urange(1, 8));
+    add_primitive();
+    wait_taken(MAX_WARPS);
+    cycles(48);
+
+    configure(4'hC, 8);
+    for (int i = 0; i < 32; i++) begin
+      single((tile + 1) % 64, 1);
+      add_primitive();
+    end
+    wait_taken(MAX_WARPS);
+    wait_launched(32, 1000);
+    cycles(48);
+    if (launched != 32) fail($sformatf("old head, offset %0d: %0d of 32 warps of cores 2 and 3 launched", offset, launched));
+
+    configure(4'h2, 8);
+    single((tile + 2) % 64, urange(1, 8));
+    add_primitive();
+    wait_taken(MAX_WARPS);
+    if (offset > 0) cycles(offset);
+    run_phase(4'hF);
+    if (launch_log[32] != 0) fail($sformatf("old head, offset %0d: launch 33 was warp %0d", offset, launch_log[32]));
+    end_round();
+    configure(4'hF, 8);
+  endtask
+
   // MAIN
   task automatic finish_bench();
     int wrapped;
@@ -826,6 +929,9 @@ module pwl_launch_order_tb;
     hand_round();
     single_core_round();
     for (int r = 0; r < ROUNDS; r++) random_round(r);
+    ticket_ahead_round(0);
+    ticket_ahead_round(urange(1, 13));
+    for (int k = 0; k < 12; k++) old_head_round(k);
     finish_bench();
   end
 
