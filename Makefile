@@ -140,8 +140,8 @@ storage-table: synth
 	rm -rf $(STORAGE_WORK)
 	mkdir -p $(STORAGE_WORK)/before
 	git archive $(STORAGE_BEFORE) rtl | tar -x -C $(STORAGE_WORK)/before
-	$(STORAGE_SYNTH) WORK_HOME=$(STORAGE_WORK)/before-flat VERILOG_FILES="$$(ls $(STORAGE_WORK)/before/rtl/*.sv)" synth
-	$(STORAGE_SYNTH) WORK_HOME=$(STORAGE_WORK)/before-units VERILOG_FILES="$$(ls $(STORAGE_WORK)/before/rtl/*.sv)" \
+	$(STORAGE_SYNTH) WORK_HOME=$(STORAGE_WORK)/before-flat VERILOG_FILES="$$(echo $(STORAGE_WORK)/before/rtl/*.sv)" synth
+	$(STORAGE_SYNTH) WORK_HOME=$(STORAGE_WORK)/before-units VERILOG_FILES="$$(echo $(STORAGE_WORK)/before/rtl/*.sv)" \
 		SYNTH_HIERARCHICAL=1 synth
 	$(STORAGE_SYNTH) WORK_HOME=$(STORAGE_WORK)/units SYNTH_HIERARCHICAL=1 synth
 	$(PYTHON) scripts/storage_table.py --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(CELL_LEFS)) \
