@@ -12,7 +12,8 @@ that hold them.
 The control-storage changes of release 1.1 (the plan's section on them) were reviewed the same way, on the
 requirements, the changed plan and the interface specification, with small cycle models of the closed-warp queue,
 the linked core queues and the order check. Its faults are marked C. Each was in the plan's text. The RTL was written
-with the fixed rule in each case, and the plan now states it.
+with the fixed rule in each case, and the plan now states it. C-5 was found later, by the launch-order bench, in a
+rule that 1.0 already had.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,15 @@ with the fixed rule in each case, and the plan now states it.
      - low
      - ``make storage-table`` writes the table from the two releases' netlists, and it is committed with the plan.
      - ``make storage-table``
+   * - C-5
+     - Core 0 holds warp A and is not ready while 32 warps are allocated and launched through cores 2 and 3. Warp B of
+       another tile then goes to core 1, and cores 0 and 1 become ready in one cycle. Both heads are next, but B
+       launches first, because the six-bit allocation ages compare modulo 64 and A reads as the younger. The limit of
+       32 waiting warps bounds how many warps wait, not how many allocations pass while one waits. Release 1.0 has
+       the same compare.
+     - medium
+     - Not made yet. The order of two heads needs, per warp, which warps of the other cores were waiting at its
+       allocation and are still waiting (for example a count per other core, decremented as that core launches).
+       A wider age only moves the limit. Tile order is not affected, since tickets decide it.
+     - ``make launch-age-span`` (``+test=age_span`` of the launch-order bench), which fails, listed in
+       ``signoff/pending``

@@ -215,8 +215,10 @@ check ports and its update read, and the packer and launch lose about 3,100 with
   precedence over the port, whose read of tile t in that cycle would still see k. Two cores waiting on the next tile
   are therefore checked in two successive cycles, or by the update of the launch that made them next.
 - **Choice rule kept.** The bus still takes the oldest head whose core is ready and whose tile is next. A younger
-  head cannot win while an older head of a ready core is still unchecked, so the rule holds exactly and an
-  unchecked head only delays the pick. Heads are checked within two cycles of loading, and picks are at least seven
+  head cannot win while an older head of a ready core is still unchecked, so an unchecked head only delays the
+  pick. The ages that order the heads are six bits, as in 1.0, and compare correctly only while two heads lie fewer
+  than 32 allocations apart. A head that waits on a stalled core while 32 or more warps are allocated elsewhere
+  reads as younger than later heads, so the rule is not exact in that case (design review C-5, open). Heads are checked within two cycles of loading, and picks are at least seven
   cycles apart, so the warp rate stays at one every eight cycles.
 - **Five-bit launch tickets.** A warp holds its buffer slot from its ticket to its launch, so at most 32 warps wait
   between the two, and the tickets of one tile's waiting warps are 32 consecutive values at most. Equality of the
