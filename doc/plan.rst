@@ -172,7 +172,9 @@ read multiplexer belongs to.
 .. include:: storage_table.rst
 
 Five stores change. The 1.0 plan expected about 2,000 cells from the first two. The flat synthesis of the 1.1 RTL
-gives 53,472 cells and 8,150 um2, against 59,423 cells and 8,925 um2 for 1.0, so 5,951 cells (10%) and 775 um2 go.
+gives 53,640 cells and 8,159 um2, against 59,423 cells and 8,925 um2 for 1.0, so 5,783 cells (9.7%) and 766 um2 go.
+The RTL at the freeze (162fd15) gave 53,472 cells. The table is from 82120a9, in which launch's next-row register
+loads on an enable instead of a clock gate (128 multiplexers more).
 Most of it is read multiplexers, not flops (944 fewer). The order table alone loses about 3,200 cells with its four
 check ports and its update read, and the packer and launch lose about 3,100 with the second copy of the warp fields.
 

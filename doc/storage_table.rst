@@ -12,8 +12,8 @@
      - 8,925
      - 12,489
    * - 1.1
-     - 53,472
-     - 8,150
+     - 53,640
+     - 8,159
      - 11,545
 
 .. list-table:: Per unit, from the synthesis with the units kept
@@ -37,14 +37,14 @@
      - 9,065
      - 1,545
      - 2,588
-     - 2,108
-     - 334
+     - 2,436
+     - 363
      - 498
    * - allocator
      - 6,731
      - 918
      - 1,121
-     - 6,652
+     - 6,651
      - 902
      - 1,099
    * - order table
@@ -100,8 +100,8 @@
      - 62,380
      - 9,222
      - 12,489
-     - 55,957
-     - 8,382
+     - 56,284
+     - 8,410
      - 11,545
 
 .. list-table:: Control and data storage
