@@ -283,5 +283,17 @@ new-logic-mutants-bad:
 	grep -q 'ERROR missing-text: .* 0 times' $(NEW_LOGIC_WORK)/bad/missing.log
 	@echo "new-logic-mutants-bad: the dead mutant survived and the missing text was refused"
 
+# LAUNCH AGE SPAN
+# The launch-order bench's round with two queue heads 33 allocations apart, built and run alone with Verilator as the
+# mutants are. Launch takes the younger head first, so the target fails until that is fixed. It stands in
+# signoff/pending and is kept out of CI and sign-off, whose bench runs must all pass.
+LAUNCH_AGE_WORK ?= build/launch_age_span
+
+.PHONY: launch-age-span
+
+launch-age-span:
+	$(PYTHON) scripts/new_logic_mutants.py --work $(LAUNCH_AGE_WORK) --bench pwl_launch_order_tb \
+		--plusargs '+seed=1 +test=age_span'
+
 include flow/views.mk
 include flow/picture.mk

@@ -285,6 +285,28 @@ def simulate(binary, run, period, source, folder, timeout):
     return judge(log.read_text(errors="replace"), status)
 
 
+def named_runs(top, plusargs, benches, context):
+    """Runs of one bench on the unchanged RTL, each printed with its verdict; 1 when any fails."""
+    bench = next((bench for bench in benches if bench.top == top), None)
+    if bench is None:
+        raise SetupError(f"no bench {top} in design.json or an [[extra_bench]]")
+    if not plusargs:
+        raise SetupError(f"--bench {top} has no --plusargs run")
+    runs = [Run(f"{top}:{run_name(entry.split())}", entry.split()) for entry in plusargs]
+    folder = context["work"] / "bench" / top
+    binary = build(bench, context["design"], context["source"], context["source"], context["models"], folder,
+                   context["build_timeout"])
+
+    failed = 0
+    for run in runs:
+        start = time.time()
+        reason = simulate(binary, run, context["period"], context["source"], folder, context["timeout"])
+        failed += bool(reason)
+        print(f"{run.name}: {'FAIL ' + reason if reason else 'PASS'} ({time.time() - start:.0f} s)", flush=True)
+    print(f"new_logic_mutants: {len(runs) - failed} of {len(runs)} runs of {top} pass (logs in {folder})")
+    return 1 if failed else 0
+
+
 # MUTANTS
 def try_mutant(number, mutant, context):
     """The runs that caught the mutant, as (run, reason) pairs; empty when it survived."""
@@ -335,14 +357,19 @@ def main():
     parser.add_argument("--build-timeout", type=int, default=1800)
     parser.add_argument("--first-catch", action="store_true", help="stop each mutant at the first failing run")
     parser.add_argument("--keep", action="store_true", help="keep the mutants' Verilator builds")
+    parser.add_argument("--bench", metavar="TOP", help="run this bench with no mutant, once per --plusargs")
+    parser.add_argument("--plusargs", action="append", default=[], metavar="ARGS",
+                        help="the plusargs of one --bench run, e.g. '+seed=1 +test=age_span' (repeatable)")
     args = parser.parse_args()
+    if args.plusargs and not args.bench:
+        parser.error("--plusargs needs --bench")
     start = time.time()
 
     # SETUP
     design = json.loads((ROOT / "design.json").read_text())
     config = read_config(args.config.resolve())
     benches = read_benches(design, config)
-    mutants = read_mutants(args.list.resolve(), args.only)
+    mutants = [] if args.bench else read_mutants(args.list.resolve(), args.only)
     macro_models = [name for table in config for macro in table.get("macro", []) for name in macro.get("model", [])]
     macro_models += [name for table in config for name in table.get("sim", {}).get("models", [])]
     listed = list(design["files"]) + list(bench_file for bench in benches for bench_file in bench.files)
@@ -354,6 +381,10 @@ def main():
     check_mutants(mutants, source)
     models = [write_cell_models(design, source, work)] + [source / name for name in macro_models]
     period = design["clocks"][0]["period_ns"]
+    if args.bench:
+        return named_runs(args.bench, args.plusargs, benches,
+                          {"work": work, "source": source, "design": design, "models": models, "period": period,
+                           "timeout": args.timeout, "build_timeout": args.build_timeout})
     total_runs = sum(len(bench.runs) for bench in benches)
     head = subprocess.run(["git", "-C", str(ROOT), "log", "-1", "--format=%h"], capture_output=True, text=True)
     print(f"new_logic_mutants: {len(mutants)} mutants of {args.list.name}, source {ROOT} at {head.stdout.strip()}, "

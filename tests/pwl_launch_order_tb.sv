@@ -25,6 +25,7 @@ module pwl_launch_order_tb;
   longint cycle = 0;
   int     errors = 0;
   bit     finishing = 1'b0;
+  string  test_name = "";                         // a single round, run alone instead of the full sequence
 
   // DUT PORTS
   logic         ras_valid = 1'b0;
@@ -865,6 +866,50 @@ module pwl_launch_order_tb;
     configure(4'hF, 8);
   endtask
 
+  // TEST: TWO HEADS 33 ALLOCATIONS APART
+  // Core 0 holds warp A and is not ready while 32 warps launch through cores 2 and 3. Warp B of another tile then
+  // goes to core 1, and cores 0 and 1 become ready in one cycle. Both heads are next, and A is the older, but its
+  // six-bit age reads younger. Launch misorders this case, so the round runs only with +test=age_span.
+  task automatic age_span_round();
+    int tile;
+    tile = urange(0, 63);
+    set_gran_core(128);
+    round_begin();
+    lch_ready = 4'b1100;
+
+    configure(4'h1, 8);
+    single(tile, urange(1, 8));
+    add_primitive();
+    wait_taken(MAX_WARPS);
+    cycles(48);
+
+    configure(4'hC, 8);
+    for (int i = 0; i < 32; i++) begin
+      single((tile + 1) % 64, 1);
+      add_primitive();
+    end
+    wait_taken(MAX_WARPS);
+    wait_launched(32, 1000);
+    cycles(48);
+    if (launched != 32) fail($sformatf("age span: %0d of 32 warps of cores 2 and 3 launched", launched));
+
+    configure(4'h2, 8);
+    single((tile + 2) % 64, urange(1, 8));
+    add_primitive();
+    wait_taken(MAX_WARPS);
+    cycles(48);
+    plan(4'hF);
+    if (warp_core[0] != 0 || warp_core[33] != 1 || plan_count != 2 || plan_order[0] != 0)
+      fail($sformatf("bench error: age span warps on cores %0d and %0d, %0d launches by the rule, first warp %0d",
+                     warp_core[0], warp_core[33], plan_count, plan_order[0]));
+    note($sformatf("age span: warp 0 tile %0d on core 0 and warp 33 tile %0d on core 1, lch_ready 1111",
+                   tile, (tile + 2) % 64));
+    run_phase(4'hF);
+    if (launch_log[32] != 0) fail($sformatf("two heads 33 allocations apart: launch 33 was warp %0d", launch_log[32]));
+    end_round();
+    configure(4'hF, 8);
+  endtask
+
   // MAIN
   task automatic finish_bench();
     int wrapped;
@@ -873,8 +918,10 @@ module pwl_launch_order_tb;
     wrapped = 0;
     for (int t = 0; t < 64; t++) if (tile_warps[t] > 64) wrapped++;
     if (descriptors == 0) fail("no descriptor was checked");
-    if (most_waiting <= 20) fail($sformatf("no round had more than %0d warps, so no quad buffer slot above 20 was used", most_waiting));
-    if (wrapped == 0) fail("no tile's ticket wrapped");
+    if (test_name == "") begin
+      if (most_waiting <= 20) fail($sformatf("no round had more than %0d warps, so no quad buffer slot above 20 was used", most_waiting));
+      if (wrapped == 0) fail("no tile's ticket wrapped");
+    end
     $display("BENCH NOTE seed %0d: %0d descriptors checked, %0d quads, up to %0d warps in a round, %0d tiles past ticket 63, %0d clk cycles, %0d errors",
              seed, descriptors, quads_sent, most_waiting, wrapped, cycle, errors);
     if (errors == 0) $display("BENCH PASS");
@@ -886,6 +933,7 @@ module pwl_launch_order_tb;
     string text;
     real   limit_ns;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
     if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
     void'($urandom(seed));
     for (int t = 0; t < 64; t++) begin
@@ -926,12 +974,18 @@ module pwl_launch_order_tb;
     join_none
 
     power_up();
-    hand_round();
-    single_core_round();
-    for (int r = 0; r < ROUNDS; r++) random_round(r);
-    ticket_ahead_round(0);
-    ticket_ahead_round(urange(1, 13));
-    for (int k = 0; k < 12; k++) old_head_round(k);
+    if (test_name == "age_span") begin
+      age_span_round();
+    end else if (test_name != "") begin
+      fail($sformatf("unknown test %s", test_name));
+    end else begin
+      hand_round();
+      single_core_round();
+      for (int r = 0; r < ROUNDS; r++) random_round(r);
+      ticket_ahead_round(0);
+      ticket_ahead_round(urange(1, 13));
+      for (int k = 0; k < 12; k++) old_head_round(k);
+    end
     finish_bench();
   end
 
