@@ -195,3 +195,20 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - 0 deck markers; SIGNOFF PASS; views byte-equal to the committed ones
      - cells 9576, die 30218
+   * - `place-3 <place-3.rst>`_, release 1.1 (RTL 162fd15), ``make place`` on a clean clone of 84709bc
+     - detailed placement
+     - +89.4
+     - 0.0
+     - -12.7 (ideal clocks)
+     - not routed
+     - not routed
+     - synthesized 53,472 cells, 8,150 um2; die 29,276
+   * - `route-4 <route-4.rst>`_, release 1.1, ``make signoff`` from an empty build on a clean clone of 0099a4a,
+       stopped before detailed route
+     - global route
+     - -46.6 (next-row gate enable), 1 endpoint; ras_ready -11.8 on the project's SDC read again
+     - -46.6
+     - +9.75
+     - 0
+     - not routed
+     - 15,209 um2 placed, die 29,276
