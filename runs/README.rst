@@ -212,3 +212,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - not routed
      - 15,209 um2 placed, die 29,276
+   * - `route-5 <route-5.rst>`_, release 1.1 at 82120a9, ``make cts`` and ORFS ``grt`` on a clean clone
+     - global route
+     - +2.1 (after the port-path hold repair)
+     - 0.0
+     - +10.1
+     - 0
+     - not routed
+     - 15,259 um2 placed, die 29,276
