@@ -1,9 +1,14 @@
 # PORT REGISTER LEAVES
-# Input budgets count from the mean clock arrival, so a port register clocked after the mean needs that much more
-# hold delay on its input. The registers behind the input ports sit at the block's edges, at the far end of the
-# tree. Each leaf whose port registers come more than port_tolerance after the mean at the fast corner is lifted one
-# buffer level: the cell that feeds it (its buffer, or the clock gate above it) is fed from the net above the next
-# buffer up. A gate stays in the path, so gated registers stay gated.
+# Port budgets count from the mean clock arrival, and sign-off holds every register on a port path (one that captures
+# from an input port or launches to an output port) within 62.5 ps of that mean at each corner. The registers behind
+# the input ports sit at the block's edges, at the far end of the tree; the read crossbar's response registers sit
+# behind their own clock gates, near the gates' early macro tree. Each round measures every leaf's port registers at
+# the slow corner (late arrivals) and the fast corner (early arrivals) against the mean of all registers:
+# - a leaf more than port_tolerance after the mean at the fast corner, or port_tolerance_slow at the slow corner, is
+#   lifted one buffer level: the cell that feeds it (its buffer, or the clock gate above it) is fed from the net
+#   above the next buffer up. A gate stays in the path, so gated registers stay gated.
+# - a leaf more than port_tolerance_slow before the mean at the slow corner gets a delay buffer between its driver
+#   and its loads.
 namespace eval port_clocks {
     proc clock_input {inst} {
         foreach name {A CLK} {
@@ -47,19 +52,49 @@ namespace eval port_clocks {
         return ""
     }
 
-    proc fast_arrival {pin} {
+    proc arrival {pin side corner} {
         set vertex [lindex [$pin vertices] 0]
-        set found [::clock_arrival::edges $vertex rise min]
+        set found [::clock_arrival::edges $vertex rise $side]
         dict for {key time} $found {
-            if {[lindex $key 1] eq "fast"} {
+            if {[lindex $key 0] eq "clk" && [lindex $key 1] eq $corner} {
                 return [sta::time_sta_ui $time]
             }
         }
         return ""
     }
+
+    proc mean {values} {
+        return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+
+    # Puts a delay buffer between the leaf's driver and all of its loads, at the middle of the loads.
+    proc delay_leaf {leaf_name index} {
+        set block [ord::get_db_block]
+        set leaf [$block findNet $leaf_name]
+        set loads {}
+        set xs {}
+        set ys {}
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins [$iterm getName]]
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {![llength $loads]} {
+            return ""
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set name port_clk_delay_$index
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $leaf_name -load_pins $loads -buffer_name $name \
+            -net_name ${name}_out -location [list [expr {[mean $xs] / double($dbu)}] [expr {[mean $ys] / double($dbu)}]]
+        return ${name}_out
+    }
 }
 
 set port_tolerance 8.0
+set port_tolerance_slow 30.0
 set port_inputs {}
 foreach port [all_inputs] {
     if {[get_full_name $port] ni {clk pclk scan_en test_mode rst_n presetn}} {
@@ -83,34 +118,78 @@ foreach path_end [find_timing_paths -from $port_inputs -path_delay min -group_pa
     dict lappend port_leaves [[$clock getNet] getName] [get_pins [$inst getName]/CLK]
 }
 
+# Leaf nets of the registers that launch to an output port.
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    dict lappend port_leaves [[$clock getNet] getName] [get_pins [$inst getName]/CLK]
+}
+set delayed 0
+
 for {set round 0} {$round < 3} {incr round} {
     estimate_parasitics -placement
     set latencies [clock_balance::register_latencies clk]
-    set all_fast {}
-    foreach class {free gated} {
-        if {[dict exists $latencies $class,fast]} {
-            lappend all_fast {*}[dict get $latencies $class,fast]
-        }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$all_fast] / [llength $all_fast]}]
-    set lifted 0
-    set done {}
-    set worst -1e9
-    set late 0
-    dict for {leaf_name pins} $port_leaves {
-        set times {}
-        foreach pin [lsort -unique $pins] {
-            set time [port_clocks::fast_arrival $pin]
-            if {$time ne ""} {
-                lappend times $time
+    foreach corner {fast slow} {
+        set all {}
+        foreach class {free gated} {
+            if {[dict exists $latencies $class,$corner]} {
+                lappend all {*}[dict get $latencies $class,$corner]
             }
         }
-        if {![llength $times]} {
+        set mean_of($corner) [port_clocks::mean $all]
+    }
+    set lifted 0
+    set added 0
+    set done {}
+    set worst -1e9
+    set worst_slow -1e9
+    set earliest_slow 1e9
+    set late 0
+    set early 0
+    set moved {}
+    dict for {leaf_name pins} $port_leaves {
+        set fast_times {}
+        set slow_times {}
+        foreach pin [lsort -unique $pins] {
+            set time [port_clocks::arrival $pin min fast]
+            if {$time ne ""} {
+                lappend fast_times $time
+            }
+            set time [port_clocks::arrival $pin max slow]
+            if {$time ne ""} {
+                lappend slow_times $time
+            }
+        }
+        if {![llength $fast_times] || ![llength $slow_times]} {
             continue
         }
-        set excess [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+        set excess [expr {[port_clocks::mean $fast_times] - $mean_of(fast)}]
+        set excess_slow [expr {[port_clocks::mean $slow_times] - $mean_of(slow)}]
         set worst [expr {max($worst, $excess)}]
-        if {$excess <= $port_tolerance} {
+        set worst_slow [expr {max($worst_slow, $excess_slow)}]
+        set earliest_slow [expr {min($earliest_slow, $excess_slow)}]
+        if {$excess_slow < -$port_tolerance_slow} {
+            incr early
+            set new_leaf [port_clocks::delay_leaf $leaf_name $delayed]
+            if {$new_leaf ne ""} {
+                incr delayed
+                incr added
+                dict set moved $leaf_name $new_leaf
+                puts [format "port_clocks: round %d %s %.1f ps before the mean at the slow corner, delayed one buffer" \
+                    $round $leaf_name [expr {-$excess_slow}]]
+            }
+            continue
+        }
+        if {$excess <= $port_tolerance && $excess_slow <= $port_tolerance_slow} {
             continue
         }
         incr late
@@ -118,12 +197,19 @@ for {set round 0} {$round < 3} {incr round} {
         if {$node ne ""} {
             lappend done $node
             incr lifted
-            puts [format "port_clocks: round %d %s %.1f ps after the mean, %s lifted one level" $round $leaf_name $excess $node]
+            puts [format "port_clocks: round %d %s %.1f ps (fast) and %.1f ps (slow) after the mean, %s lifted one level" \
+                $round $leaf_name $excess $excess_slow $node]
         }
     }
-    puts [format "port_clocks: round %d mean %.1f ps at the fast corner, %d port leaves, %d late, %d lifted, latest %.1f ps after the mean" \
-        $round $mean [dict size $port_leaves] $late $lifted $worst]
-    if {$lifted == 0} {
+    # The loads of a delayed leaf hang on the buffer's output net now.
+    dict for {old_leaf new_leaf} $moved {
+        dict set port_leaves $new_leaf [dict get $port_leaves $old_leaf]
+        dict unset port_leaves $old_leaf
+    }
+    puts [format "port_clocks: round %d mean %.1f ps at the fast corner and %.1f ps at the slow, %d port leaves, %d late, %d lifted, %d early, %d delayed, latest %.1f ps (fast) and %.1f ps (slow) after the mean, earliest %.1f ps before it (slow)" \
+        $round $mean_of(fast) $mean_of(slow) [dict size $port_leaves] $late $lifted $early $added $worst $worst_slow \
+        [expr {-$earliest_slow}]]
+    if {$lifted == 0 && $added == 0} {
         break
     }
 }
