@@ -156,6 +156,8 @@ for {set round 0} {$round < 3} {incr round} {
     set late 0
     set early 0
     set moved {}
+    # Every leaf is measured before any is changed, since an edit leaves the parasitics stale for the next query.
+    set measured {}
     dict for {leaf_name pins} $port_leaves {
         set fast_times {}
         set slow_times {}
@@ -172,8 +174,11 @@ for {set round 0} {$round < 3} {incr round} {
         if {![llength $fast_times] || ![llength $slow_times]} {
             continue
         }
-        set excess [expr {[port_clocks::mean $fast_times] - $mean_of(fast)}]
-        set excess_slow [expr {[port_clocks::mean $slow_times] - $mean_of(slow)}]
+        dict set measured $leaf_name [list [expr {[port_clocks::mean $fast_times] - $mean_of(fast)}] \
+            [expr {[port_clocks::mean $slow_times] - $mean_of(slow)}]]
+    }
+    dict for {leaf_name excesses} $measured {
+        lassign $excesses excess excess_slow
         set worst [expr {max($worst, $excess)}]
         set worst_slow [expr {max($worst_slow, $excess_slow)}]
         set earliest_slow [expr {min($earliest_slow, $excess_slow)}]
