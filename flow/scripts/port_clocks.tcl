@@ -177,6 +177,8 @@ for {set round 0} {$round < 3} {incr round} {
         dict set measured $leaf_name [list [expr {[port_clocks::mean $fast_times] - $mean_of(fast)}] \
             [expr {[port_clocks::mean $slow_times] - $mean_of(slow)}]]
     }
+    set to_delay {}
+    set to_lift {}
     dict for {leaf_name excesses} $measured {
         lassign $excesses excess excess_slow
         set worst [expr {max($worst, $excess)}]
@@ -184,20 +186,25 @@ for {set round 0} {$round < 3} {incr round} {
         set earliest_slow [expr {min($earliest_slow, $excess_slow)}]
         if {$excess_slow < -$port_tolerance_slow} {
             incr early
-            set new_leaf [port_clocks::delay_leaf $leaf_name $delayed]
-            if {$new_leaf ne ""} {
-                incr delayed
-                incr added
-                dict set moved $leaf_name $new_leaf
-                puts [format "port_clocks: round %d %s %.1f ps before the mean at the slow corner, delayed one buffer" \
-                    $round $leaf_name [expr {-$excess_slow}]]
-            }
-            continue
+            lappend to_delay $leaf_name $excess_slow
+        } elseif {$excess > $port_tolerance || $excess_slow > $port_tolerance_slow} {
+            incr late
+            lappend to_lift $leaf_name [list $excess $excess_slow]
         }
-        if {$excess <= $port_tolerance && $excess_slow <= $port_tolerance_slow} {
-            continue
+    }
+    # The delay buffers go in first: insert_buffer refuses the parasitics that a lift's reconnection leaves stale.
+    foreach {leaf_name excess_slow} $to_delay {
+        set new_leaf [port_clocks::delay_leaf $leaf_name $delayed]
+        if {$new_leaf ne ""} {
+            incr delayed
+            incr added
+            dict set moved $leaf_name $new_leaf
+            puts [format "port_clocks: round %d %s %.1f ps before the mean at the slow corner, delayed one buffer" \
+                $round $leaf_name [expr {-$excess_slow}]]
         }
-        incr late
+    }
+    foreach {leaf_name excesses} $to_lift {
+        lassign $excesses excess excess_slow
         set node [port_clocks::lift [$block findNet $leaf_name] $done]
         if {$node ne ""} {
             lappend done $node
