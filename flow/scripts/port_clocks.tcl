@@ -63,6 +63,13 @@ namespace eval port_clocks {
         return ""
     }
 
+    # Registers only: the clock gates are end points of the input paths (their enables) and start points of the
+    # output paths' clock side, and are no port registers.
+    proc is_register {inst} {
+        return [expr {$inst ne "NULL" && ![[$inst getMaster] isBlock]
+            && [regexp {^(ASYNC_DFF|DFF|SDF|DLL|DHL)} [[$inst getMaster] getName]]}]
+    }
+
     proc mean {values} {
         return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
@@ -89,12 +96,13 @@ namespace eval port_clocks {
         set name port_clk_delay_$index
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $leaf_name -load_pins $loads -buffer_name $name \
             -net_name ${name}_out -location [list [expr {[mean $xs] / double($dbu)}] [expr {[mean $ys] / double($dbu)}]]
-        return ${name}_out
+        # The loads now hang on the buffer's output net, whatever name it was given.
+        return [[[[$block findInst $name] findITerm Y] getNet] getName]
     }
 }
 
 set port_tolerance 8.0
-set port_tolerance_slow 30.0
+set port_tolerance_slow 40.0
 set port_inputs {}
 foreach port [all_inputs] {
     if {[get_full_name $port] ni {clk pclk scan_en test_mode rst_n presetn}} {
@@ -108,7 +116,7 @@ foreach path_end [find_timing_paths -from $port_inputs -path_delay min -group_pa
                       -endpoint_path_count 1 -slack_max 1e6] {
     set pin [$path_end pin]
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    if {![port_clocks::is_register $inst]} {
         continue
     }
     set clock [$inst findITerm CLK]
@@ -124,7 +132,7 @@ foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
         continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+    if {![port_clocks::is_register $inst]} {
         continue
     }
     set clock [$inst findITerm CLK]
