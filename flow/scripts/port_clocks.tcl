@@ -81,8 +81,12 @@ namespace eval port_clocks {
         set loads {}
         set xs {}
         set ys {}
+        set first NULL
         foreach iterm [$leaf getITerms] {
             if {[$iterm isInputSignal]} {
+                if {$first eq "NULL"} {
+                    set first $iterm
+                }
                 lappend loads [get_pins [$iterm getName]]
                 lassign [[$iterm getInst] getLocation] x y
                 lappend xs $x
@@ -96,8 +100,8 @@ namespace eval port_clocks {
         set name port_clk_delay_$index
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $leaf_name -load_pins $loads -buffer_name $name \
             -net_name ${name}_out -location [list [expr {[mean $xs] / double($dbu)}] [expr {[mean $ys] / double($dbu)}]]
-        # The loads now hang on the buffer's output net, whatever name it was given.
-        return [[[[$block findInst $name] findITerm Y] getNet] getName]
+        # The loads now hang on the buffer's output net. insert_buffer appends a number to the names it is given.
+        return [[$first getNet] getName]
     }
 }
 
