@@ -2,11 +2,12 @@
 # Port budgets count from the mean clock arrival, and sign-off holds every register on a port path (one that captures
 # from an input port or launches to an output port) within 62.5 ps of that mean at each corner. The registers behind
 # the input ports sit at the block's edges, at the far end of the tree; the read crossbar's response registers sit
-# behind their own clock gates, near the gates' early macro tree. Each round measures every leaf's port registers at
-# the slow corner (late arrivals) and the fast corner (early arrivals) against the mean of all registers:
-# - a leaf more than port_tolerance after the mean at the fast corner, or port_tolerance_slow at the slow corner, is
-#   lifted one buffer level: the cell that feeds it (its buffer, or the clock gate above it) is fed from the net
-#   above the next buffer up. A gate stays in the path, so gated registers stay gated.
+# behind their own clock gates, near the gates' early macro tree. Each round measures every leaf's port registers
+# against the mean of all registers:
+# - a leaf more than port_tolerance after the mean at the fast corner is lifted one buffer level: the cell that feeds
+#   it (its buffer, or the clock gate above it) is fed from the net above the next buffer up. A gate stays in the
+#   path, so gated registers stay gated. Judged at the slow corner as well, this lifted gated leaves onto their weak
+#   clock gate's output and made them up to 113 ps late at SS, so lateness is judged at the fast corner only.
 # - a leaf more than port_tolerance_slow before the mean at the slow corner gets a delay buffer between its driver
 #   and its loads.
 namespace eval port_clocks {
@@ -199,7 +200,7 @@ for {set round 0} {$round < 3} {incr round} {
         if {$excess_slow < -$port_tolerance_slow} {
             incr early
             lappend to_delay $leaf_name $excess_slow
-        } elseif {$excess > $port_tolerance || $excess_slow > $port_tolerance_slow} {
+        } elseif {$excess > $port_tolerance} {
             incr late
             lappend to_lift $leaf_name [list $excess $excess_slow]
         }
