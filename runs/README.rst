@@ -220,3 +220,29 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - not routed
      - 15,259 um2 placed, die 29,276
+   * - `storage-1 <storage-1.rst>`_, ``make storage-table`` on a clean clone of b458264
+     - synthesis of 1.0 (338a2e3) and 1.1, flat and with the units kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1.0 59,423 cells, 8,925 um2; 1.1 53,640 cells, 8,159 um2; table byte-equal to the committed one
+   * - `rebuild-1.0 <rebuild-1.0.rst>`_, ``make signoff`` from an empty build on clean clones of 338a2e3, attempts A
+       and B
+     - A to the final report, B to the first detailed-route pass; neither finished
+     - tree -4.0, global route +1.1
+     - n/a
+     - +2.7 after the tree (B)
+     - 0
+     - A: detailed route 21,793 to 0 violations
+     - not measured
+   * - `signoff-6 <signoff-6.rst>`_, release 1.1, ``make signoff`` from an empty build on a clean clone of b458264
+     - routed base, pre-ECO sign-off timing, closing ECO (stopped)
+     - +3.5
+     - 0.0
+     - +0.36
+     - 0
+     - router 0 violations; slew 378.4 ps on 75 pins of one net and port skew 68.2 ps at SS fail; the ECO's reroute
+       left 4 violations
+     - not measured
