@@ -6,11 +6,15 @@
 # against the mean of all registers:
 # - a leaf more than port_tolerance after the mean at the fast corner is lifted one buffer level: the cell that feeds
 #   it (its buffer, or the clock gate above it) is fed from the net above the next buffer up. A gate stays in the
-#   path, so gated registers stay gated. Judged at the slow corner as well, this lifted gated leaves onto their weak
+#   path, so gated registers stay gated. A net takes lifted cells only while it has fewer than max_lift_loads
+#   loads, the latest leaves first. Judged at the slow corner as well, this lifted gated leaves onto their weak
 #   clock gate's output and made them up to 113 ps late at SS, so lateness is judged at the fast corner only.
 # - a leaf more than port_tolerance_slow before the mean at the slow corner gets a delay buffer between its driver
 #   and its loads.
 namespace eval port_clocks {
+    # A cell is lifted onto a net only while that net has fewer loads than this.
+    variable max_lift_loads 6
+
     proc clock_input {inst} {
         foreach name {A CLK} {
             set iterm [$inst findITerm $name]
@@ -39,6 +43,17 @@ namespace eval port_clocks {
             if {[string match BUF* $master]} {
                 set above [clock_input $upper]
                 if {$above eq "NULL" || [$node getName] in $done} {
+                    return ""
+                }
+                # A net that takes many lifted cells slows everything below it: one with 19 loads made a free
+                # leaf of two port registers 110 ps late at SS.
+                set loads 0
+                foreach iterm [[$above getNet] getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        incr loads
+                    }
+                }
+                if {$loads >= $::port_clocks::max_lift_loads} {
                     return ""
                 }
                 $input disconnect
@@ -216,8 +231,13 @@ for {set round 0} {$round < 3} {incr round} {
                 $round $leaf_name [expr {-$excess_slow}]]
         }
     }
+    # The latest leaves first, since the nets above take only a few.
+    set ordered {}
     foreach {leaf_name excesses} $to_lift {
-        lassign $excesses excess excess_slow
+        lappend ordered [list $leaf_name {*}$excesses]
+    }
+    foreach entry [lsort -real -decreasing -index 1 $ordered] {
+        lassign $entry leaf_name excess excess_slow
         set node [port_clocks::lift [$block findNet $leaf_name] $done]
         if {$node ne ""} {
             lappend done $node
