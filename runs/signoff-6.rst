@@ -41,14 +41,24 @@ What we found, from the sign-off run's own tables and from OpenROAD sessions on 
   adjustment (``port_clocks.tcl``) looked only at input port registers and only at the fast corner, where the same
   leaves are 37 ps early and 47 ps late.
 
-Fixes, in 8d52323 and 8002af9, in the flow only:
+Fixes, in the flow only (8d52323, then c9e5340 for the leaf adjustment):
 
 - ``route_done.tcl`` runs ``repair_design`` once more after the hold repairs, with the same margins. On the tree
   database of this run, global route with the new step (``do-5_1_grt`` in a scratch work folder, 4 threads) went
   from 63 slew violations to 0 with two cells added, and setup stayed at +2.10 ps and hold at +10.10 ps.
-- ``port_clocks.tcl`` takes the output port registers too and judges each leaf at the slow corner as well: a leaf
-  more than 30 ps late at SS is lifted one buffer level, one more than 30 ps early gets a delay buffer between its
-  driver and its loads. Every leaf is measured before any is changed: the first run of 8d52323 stopped in the tree
-  stage with EST-0104 (stale parasitics after a lift), which 8002af9 mends.
+- ``port_clocks.tcl`` takes the output port registers too (registers only: the clock gates' enables also end input
+  paths), and puts a delay buffer between the driver and the loads of each leaf whose port registers come more than
+  40 ps before the mean at SS. Lateness is still judged at the fast corner only: judged at SS as well, the lifts put
+  gated leaves straight onto their clock gate's output and made them up to 113 ps late at SS (scratch tree run).
+- The two late registers came from the lifts themselves: 15 lifted leaf buffers hung on one net of the free tree
+  (``clknet_2_3_0_clk_regs``, 19 loads), which made every leaf below it late, ``clknet_leaf_102_clk_regs`` the most
+  (+110 ps at SS on the placement estimate after the tree). A net now takes lifted cells only while it has fewer
+  than six loads, the latest leaves first.
+
+Three intermediate versions of the leaf adjustment stopped in the tree stage of scratch or clean runs (EST-0104 after
+a lift, a net name that ``insert_buffer`` had numbered, macro-tree leaves taken for port leaves); each is a commit of
+its own between 8d52323 and c9e5340. With the version of 0c731fa, the tree of a clean run had every ``rd_rsp_data``
+register within 45 ps of the mean at SS (estimate), the earliest port register 50.7 ps before it, and tree setup
+-0.4 ps, but the leaf above stayed 110 ps late.
 
 The routed database, the pre-ECO run and the ECO log stayed on this machine; none of them is a release candidate.
