@@ -20,7 +20,8 @@ port_hold::summary after
 # The flow's repair_design runs right after global routing, ahead of its timing repair and the two hold repairs above.
 # In the first release 1.1 sign-off run one net (a placement buffer with 111 loads) came out of this step at 341 ps
 # on the global routes and 378 ps extracted, against the 320 ps limit, and the routed repair of the closing ECO could
-# not route its fix beside the held nets. repair_design runs once more here, with the same margins.
+# not route its fix beside the held nets. repair_design runs once more here, with the same margins, and its new and
+# resized cells are legalized (without that, three overlaps stopped the fill step after detailed routing).
 proc route_done_slew {label} {
     puts [format "route_done: %s: %d slew and %d capacitance violations, setup WNS %.2f ps" $label \
         [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
@@ -30,7 +31,9 @@ estimate_parasitics -global_routing
 route_done_slew "before the slew repair"
 global_route -start_incremental
 repair_design -verbose -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
 global_route -end_incremental
+check_placement -verbose
 estimate_parasitics -global_routing
 route_done_slew "after the slew repair"
 port_hold::summary "after the slew repair"
