@@ -246,3 +246,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - router 0 violations; slew 378.4 ps on 75 pins of one net and port skew 68.2 ps at SS fail; the ECO's reroute
        left 4 violations
      - not measured
+   * - `signoff-7 <signoff-7.rst>`_, release 1.1, ``make signoff`` from an empty build on a clean clone of c9e5340
+     - clock tree, global route, detailed route; stopped in the fill step
+     - -2.5 after the tree, +1.10 at global route
+     - 0.0
+     - +10.0 at global route
+     - 0
+     - router 0 violations; fill stopped on 3 overlaps left by the second ``repair_design`` (legalized in c7c7df5)
+     - not measured
