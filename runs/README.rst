@@ -252,5 +252,7 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0.0
      - +10.0 at global route
      - 0
-     - router 0 violations; fill stopped on 3 overlaps left by the second ``repair_design`` (legalized in c7c7df5)
+     - router 0 violations; fill stopped on 3 overlaps left by the second ``repair_design`` (legalized in c7c7df5).
+       By hand on the unfilled routed base, ``--only timing``: all 8 checks pass, port skew 55.7 ps at SS, setup
+       +2.4 ps, hold +5.2 ps
      - not measured

@@ -29,12 +29,27 @@ own ``repair_design`` is followed by ``detailed_placement``; ours was not. c7c7d
 (``do-5_1_grt`` in a scratch work folder, 14 threads) passed ``check_placement`` and kept setup at +1.10 ps, hold at
 +10.00 ps and 0 slew violations; one port path fell to 19.39 ps of hold at the fast corner, still met.
 
-Port skew was not judged by sign-off in this run. From the placement estimate after the tree, every ``rd_rsp_data``
-register came within 45 ps of the mean at SS, and the latest port register was ``issue_bank_q[15]`` at 80 ps after
-the mean (signoff-6's tree: 111 ps, which sign-off read as 68 ps on the routed block against the 62.5 ps bar). We
-also extracted the routed databases of signoff-6 and this run in OpenROAD with the platform's RC rules. That
-session's port register spread (-54.5 to +37.7 ps at SS for signoff-6) does not match sign-off's (-67 to +68 ps),
-so it decides nothing. We list it here, and this run's -35.4 to +36.2 ps from the same session is no pass.
+Port skew on the routed base, by hand. To learn whether the leaf adjustment holds on the routed block, we took this
+run's detailed-route result (with its three overlapping cells, before fill) as a variant ``probe``
+(``5_route.odb`` copied from ``5_2_route.odb``), ran ORFS's ``do-6_report`` on it with the IR analysis left out
+(``PWR_NETS_VOLTAGES`` and ``GND_NETS_VOLTAGES`` empty; with them, PSM-0069 stopped it on VDD connectivity, as no
+fill was placed), and ran ``signoff run signoff/pwl.toml -D variant=probe --only timing``. This is no sign-off run:
+the steps were by hand, the database has three overlaps and no fill, and only the timing group ran::
+
+    PASS  parasitics   3 of 3 items passed, 103 s
+    PASS  electrical   13 of 13 items passed, 103 s
+    PASS  slack        36 of 36 items passed, 104 s
+    PASS  corners      11 of 11 items passed, 104 s
+    PASS  clocks       16 of 16 items passed, 579 s
+    PASS  constrained  19 of 19 items passed, 580 s
+    PASS  exceptions   3 of 3 items passed, 580 s
+    PASS  sdc          21 of 21 items passed, 580 s
+
+Port skew at SS in the functional mode was 55.7 ps against 62.5 (``u_read_xbar.head_row_q[19]``, 0 of 1,744 port
+registers over; signoff-6: 68.2 ps, 194 over), 45.0 ps at TT and 39.3 ps at FF. Slew passed at every corner (signoff-6:
+75 pins over). Setup was +2.4 ps (func, SS) and hold +5.2 ps (func, FF), both before any ECO. The port registers'
+margin is 6.8 ps and the setup margin 2.4 ps: thin, and c7c7df5 moves a few cells after global route, so the next
+run's figures may differ by a few picoseconds.
 
 What is left for release 1.1: one ``make signoff`` from an empty build at c7c7df5 or later, about three hours on
 this machine, with the views then committed and ``signoff run --release``.
