@@ -228,9 +228,9 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - n/a
      - n/a
      - 1.0 59,423 cells, 8,925 um2; 1.1 53,640 cells, 8,159 um2; table byte-equal to the committed one
-   * - `rebuild-1.0 <rebuild-1.0.rst>`_, ``make signoff`` from an empty build on clean clones of 338a2e3, attempts A
-       and B
-     - A to the final report, B to the first detailed-route pass; neither finished
+   * - `rebuild-1.0 <rebuild-1.0.rst>`_, ``make signoff`` from an empty build on clean clones of 338a2e3, attempts A,
+       B and C
+     - A to the final report, B to the first detailed-route pass, C to the third (OOM killer); none finished
      - tree -4.0, global route +1.1
      - n/a
      - +2.7 after the tree (B)
@@ -256,3 +256,29 @@ have a typical view only, so every figure on an SRAM path is an estimate.
        By hand on the unfilled routed base, ``--only timing``: all 8 checks pass, port skew 55.7 ps at SS, setup
        +2.4 ps, hold +5.2 ps
      - not measured
+   * - `signoff-8 <signoff-8.rst>`_, release 1.1, ``make signoff`` from an empty build on a clean clone of 6e4894d
+     - whole run, exit 2 after 151 min
+     - -5.1 before the ECO, +1.1 signed
+     - 0.0
+     - +4.7 before the ECO, +6.7 signed
+     - 0
+     - router 0 violations; ``routing`` fails on 3 corner-spacing violations left by the ECO's reroute, ``rebuilt``
+       fails on 1.0's views; 27 checks pass
+     - 8,967 um2 signed, die 29,276
+   * - `signoff-9 <signoff-9.rst>`_, release 1.1, ``make signoff`` at 2392b72 over signoff-8's build
+     - pre-ECO timing, ECO, views, sign-off; exit 2 after 31 min
+     - +1.1
+     - 0.0
+     - +4.7
+     - 0
+     - ECO: one flavor swap, no wire changed; 28 checks pass, ``rebuilt`` fails on 1.0's views (views committed in
+       381de4c)
+     - 8,967 um2 signed, die 29,276
+   * - `release-1.1 <release-1.1.rst>`_, signoff-9's database at 381de4c
+     - ``signoff run --release``
+     - +1.1
+     - 0.0
+     - +4.7
+     - 0
+     - SIGNOFF PASS, 30 checks; DRC and LVS pass
+     - 8,967 um2 signed, die 29,276
