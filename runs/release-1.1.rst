@@ -35,5 +35,11 @@ At a release only the design's own bench counts for mutants. It catches 29 of 30
 control mutants. The survivor is bit 3 of warp record 20's allocation age stuck at 1, which the launch-order bench
 catches (``runs/verify-1.rst``); with it, ``make signoff`` counted 30 of 30.
 
+.. image:: final-2.png
+   :width: 600
+
+The picture is the signed GDS, drawn by ``flow/scripts/final_picture.py`` (the script of ``make final-picture``, run
+on the ``eco`` variant's ``6_final.gds``).
+
 Not applicable and why, as the run states: ``frozen`` (the configuration freezes nothing), ``antenna`` (the kit has
 no antenna rules), ``levels`` (no macro is a hardened block), ``faults`` (no project-specific fault is listed).
