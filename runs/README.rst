@@ -282,3 +282,12 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - SIGNOFF PASS, 30 checks; DRC and LVS pass
      - 8,967 um2 signed, die 29,276
+   * - `hold-drift-2 <hold-drift-2.rst>`_, ``make hold-drift`` on signoff-8's routed base with signoff-9's pre-ECO
+       parasitics
+     - global route against extraction, hold per path class
+     - n/a
+     - n/a
+     - +4.71 (FF), worst drift -20.44 on a scan link, -10.63 on port paths
+     - n/a
+     - n/a
+     - n/a
