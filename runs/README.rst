@@ -291,3 +291,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - n/a
      - n/a
      - n/a
+   * - `signoff-10 <signoff-10.rst>`_, release 1.1, ``make signoff`` from an empty build on a clean clone of 381de4c
+     - whole run, exit 0 after 152 min
+     - +1.1
+     - 0.0
+     - +4.7
+     - 0
+     - SIGNOFF PASS, 29 checks and every script; views and ``runs/signoff.csv`` unchanged
+     - 8,967 um2 signed, die 29,276
