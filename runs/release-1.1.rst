@@ -26,7 +26,10 @@ pulled to 381de4c, with the ``runs/signoff.csv`` committed there, 11 min 9 s::
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS pwl: 30 passed; not applicable: frozen, antenna, levels, faults
 
-``report.json`` gives ``"release": true`` and no check left unrun. Its figures are signoff-9's: setup +1.1 ps, hold
+The same command on signoff-10's database, the run from an empty build at 381de4c, with ``-j 14``, gave the same
+result in 10 min 23 s: ``SIGNOFF PASS pwl: 30 passed``, ``record`` 20 of 20, the same mutant survivor.
+
+``report.json`` gives ``"release": true`` and no check left unrun in both. Its figures are signoff-9's: setup +1.1 ps, hold
 +4.7 ps, port skew 56.6 ps at SS, IR drop 1.69% on ``VDD`` and 1.52% on ``VSS``, power 50.5 mW at TT, die 29,276 um2,
 no DRC marker judged, LVS clean. The ``record`` check holds all 20 compared figures within 2% of
 ``runs/signoff.csv``.
