@@ -271,22 +271,21 @@ NEW_LOGIC_BAD = $(NEW_LOGIC_MUTANTS) --list tests/cases/new_logic_mutants_bad.to
 new-logic-mutants:
 	$(NEW_LOGIC_MUTANTS) --work $(NEW_LOGIC_WORK)/list
 
-# A mutant of the age table's diagonal, which the choice never reads, must be reported as a survivor, and a mutant
-# whose text is not in the RTL must stop the script before any build.
+# A mutant that counts the entry past the allocation-order list's end, which never decides the order of two heads,
+# must be reported as a survivor, and a mutant whose text is not in the RTL must stop the script before any build.
 new-logic-mutants-bad:
 	mkdir -p $(NEW_LOGIC_WORK)/bad
-	{ $(NEW_LOGIC_BAD) --only older-diagonal; echo "exit status $$?"; } | tee $(NEW_LOGIC_WORK)/bad/dead.log
+	{ $(NEW_LOGIC_BAD) --only order-past-count; echo "exit status $$?"; } | tee $(NEW_LOGIC_WORK)/bad/dead.log
 	grep -q '^exit status 1$$' $(NEW_LOGIC_WORK)/bad/dead.log
-	grep -q ' older-diagonal .* SURVIVED$$' $(NEW_LOGIC_WORK)/bad/dead.log
+	grep -q ' order-past-count .* SURVIVED$$' $(NEW_LOGIC_WORK)/bad/dead.log
 	{ $(NEW_LOGIC_BAD) --only missing-text; echo "exit status $$?"; } | tee $(NEW_LOGIC_WORK)/bad/missing.log
 	grep -q '^exit status 1$$' $(NEW_LOGIC_WORK)/bad/missing.log
 	grep -q 'ERROR missing-text: .* 0 times' $(NEW_LOGIC_WORK)/bad/missing.log
 	@echo "new-logic-mutants-bad: the dead mutant survived and the missing text was refused"
 
 # LAUNCH AGE SPAN
-# The launch-order bench's round with two queue heads 33 allocations apart, built and run alone with Verilator as the
-# mutants are. Launch takes the younger head first, so the target fails until that is fixed. It stands in
-# signoff/pending and is kept out of CI and sign-off, whose bench runs must all pass.
+# The launch-order bench's round with two queue heads 33 allocations apart (design review C-5), built and run alone
+# with Verilator as the mutants are. Every default run of that bench also ends with this round.
 LAUNCH_AGE_WORK ?= build/launch_age_span
 
 .PHONY: launch-age-span

@@ -183,7 +183,8 @@ check ports and its update read, and the packer and launch lose about 3,100 with
   of the same buffer slot. Each warp occupied one store at a time, so half of the 64 places were always empty. In 1.1
   the record table (``pwl_warp_table``) has one record per quad-buffer slot and two writers. The packer writes tile,
   ticket, primitive and quad count at the close event, in the cycle in which the warp takes its ticket and joins the
-  closed-warp queue. Launch writes core slot, granules, base, component count and age when the allocation reaches it.
+  closed-warp queue. Launch writes core slot, granules, base and component count when the allocation reaches it (and, in 1.1, a
+  six-bit allocation age).
   The closed-warp queue keeps only the buffer slot, and its head register adds the primitive. The record has a
   narrow read port of its own for that primitive, beside launch's port. When the head is loaded from a queued entry,
   that entry was pushed at an earlier edge, so its record is already written. When the closing warp itself becomes
@@ -218,10 +219,10 @@ check ports and its update read, and the packer and launch lose about 3,100 with
   are therefore checked in two successive cycles, or by the update of the launch that made them next.
 - **Choice rule kept.** The bus still takes the oldest head whose core is ready and whose tile is next. A younger
   head cannot win while an older head of a ready core is still unchecked, so an unchecked head only delays the
-  pick. The ages that order the heads are six bits, as in 1.0, and compare correctly only while two heads lie fewer
-  than 32 allocations apart. A head that waits on a stalled core while 32 or more warps are allocated elsewhere
-  reads as younger than later heads, so the rule is not exact in that case (design review C-5, open). Heads are checked within two cycles of loading, and picks are at least seven
-  cycles apart, so the warp rate stays at one every eight cycles.
+  pick. In 1.1 six-bit ages ordered the heads, as in 1.0, which is not exact when two heads lie 32 or more
+  allocations apart (design review C-5). Release 1.2 orders them by an allocation-order list instead (below). Heads
+  are checked within two cycles of loading, and picks are at least seven cycles apart, so the warp rate stays at one
+  every eight cycles.
 - **Five-bit launch tickets.** A warp holds its buffer slot from its ticket to its launch, so at most 32 warps wait
   between the two, and the tickets of one tile's waiting warps are 32 consecutive values at most. Equality of the
   low five bits with the launch ticket is then equality of the whole ticket. Issue tickets stay six bits, since
@@ -234,6 +235,28 @@ closed-warp head, and the link for a head load. Each serves one reader, so none 
 What the ports show changes in timing only. The interface specification's rules for allocation order, tile order and
 the choice among heads are unchanged. A warp that is allocated to an idle launcher reaches ``lch_valid`` three cycles
 later than in 1.0 (two for the head load through the record, one for the check), which no rate figure notices.
+
+Launch order in release 1.2
+---------------------------
+
+A head can wait on a stalled core while any number of warps are allocated to the other cores and launched. A
+counted age of any width therefore wraps in some traffic, and a wrapped age can order two heads the wrong way
+(design review C-5). Release 1.2 drops the age from the record and keeps the allocation order itself.
+
+- **Allocation-order list.** Launch keeps one 32-entry list that holds the core of every waiting warp, oldest first,
+  and a six-bit count of its entries. At most 32 warps wait, one per quad-buffer slot, so the list never overflows.
+  An allocation appends its core at the tail. A pick removes the first entry of the winner's core, and every entry
+  behind it moves up one place. When both happen in one cycle, the entry is removed first and the new core lands at
+  the new tail. Each core's entries stay in the order of its queue, so the first entry of a core belongs to its head.
+- **Order of the heads.** Head i is older than head j when the first entry of core i lies ahead of the first entry of
+  core j. The twelve relations are computed from the list and registered, so the choice reads flops only. The
+  registered relations are one cycle late. That is safe because a head is loaded at the earliest two cycles after
+  its core's entries change, and picks are at least seven cycles apart.
+- **Cost.** The list is 64 flops and the count 6, and the registered relations 12. The record loses its six-bit age
+  (192 flops), and the heads and launch's age counter lose 30. The choice no longer needs six six-bit subtractors.
+
+The choice rule of the interface specification is unchanged and is now exact. What the ports show changes only in
+the case of design review C-5, where the older head now launches first.
 
 Floorplan
 ---------

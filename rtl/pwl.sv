@@ -353,7 +353,6 @@ module pwl #(
   logic [7:0]  wt_alloc_gran;
   logic [9:0]  wt_alloc_base;
   logic [5:0]  wt_alloc_count;
-  logic [5:0]  wt_alloc_age;
   logic        wt_link_valid;
   logic [4:0]  wt_link_slot;
   logic [4:0]  wt_link_next;
@@ -368,7 +367,6 @@ module pwl #(
   logic [5:0]  wt_read_tile;
   logic [5:0]  wt_read_ticket;
   logic [3:0]  wt_read_quads;
-  logic [5:0]  wt_read_age;
 
   pwl_warp_table u_warp_table (
     .clk             (clk),
@@ -385,7 +383,6 @@ module pwl #(
     .alloc_gran      (wt_alloc_gran),
     .alloc_base      (wt_alloc_base),
     .alloc_count     (wt_alloc_count),
-    .alloc_age       (wt_alloc_age),
     .link_valid      (wt_link_valid),
     .link_slot       (wt_link_slot),
     .link_next       (wt_link_next),
@@ -401,8 +398,7 @@ module pwl #(
     .read_prim       (wt_read_prim),
     .read_tile       (wt_read_tile),
     .read_ticket     (wt_read_ticket),
-    .read_quads      (wt_read_quads),
-    .read_age        (wt_read_age)
+    .read_quads      (wt_read_quads)
   );
 
   // LAUNCH
@@ -425,7 +421,6 @@ module pwl #(
     .wt_alloc_gran      (wt_alloc_gran),
     .wt_alloc_base      (wt_alloc_base),
     .wt_alloc_count     (wt_alloc_count),
-    .wt_alloc_age       (wt_alloc_age),
     .wt_link_valid      (wt_link_valid),
     .wt_link_slot       (wt_link_slot),
     .wt_link_next       (wt_link_next),
@@ -440,7 +435,6 @@ module pwl #(
     .wt_read_tile       (wt_read_tile),
     .wt_read_ticket     (wt_read_ticket),
     .wt_read_quads      (wt_read_quads),
-    .wt_read_age        (wt_read_age),
     .lch_ready       (lch_ready),
     .lch_valid       (lch_valid),
     .lch_data        (lch_data),

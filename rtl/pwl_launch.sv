@@ -16,7 +16,6 @@ module pwl_launch (
   output logic [7:0]     wt_alloc_gran,
   output logic [9:0]     wt_alloc_base,
   output logic [5:0]     wt_alloc_count,
-  output logic [5:0]     wt_alloc_age,
   output logic           wt_link_valid,
   output logic [4:0]     wt_link_slot,
   output logic [4:0]     wt_link_next,
@@ -31,7 +30,6 @@ module pwl_launch (
   input  logic [5:0]     wt_read_tile,
   input  logic [5:0]     wt_read_ticket,
   input  logic [3:0]     wt_read_quads,
-  input  logic [5:0]     wt_read_age,
   input  logic [3:0]     lch_ready,
   output logic [3:0]     lch_valid,
   output logic [127:0]   lch_data,
@@ -57,21 +55,7 @@ module pwl_launch (
     logic [5:0] tile;
     logic [5:0] ticket;
     logic [3:0] quads;
-    logic [5:0] age;
   } head_t;
-
-  // ALLOCATION AGE
-  // At most 32 warps wait in the queues (one per buffer slot), so a six-bit age compares
-  // correctly modulo 64.
-  logic [5:0] age_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      age_q <= '0;
-    end else if (al_valid) begin
-      age_q <= age_q + 6'd1;
-    end
-  end
 
   // WARP RECORD WRITE
   assign wt_alloc_valid = al_valid;
@@ -80,7 +64,6 @@ module pwl_launch (
   assign wt_alloc_gran = al_gran;
   assign wt_alloc_base = al_base;
   assign wt_alloc_count = al_count;
-  assign wt_alloc_age = age_q;
 
   // CORE QUEUES
   // Each core's waiting warps form a list through the records' links. first_q is the
@@ -195,7 +178,6 @@ module pwl_launch (
   assign record_head.tile = wt_read_tile;
   assign record_head.ticket = wt_read_ticket;
   assign record_head.quads = wt_read_quads;
-  assign record_head.age = wt_read_age;
 
   genvar core;
   generate
@@ -265,6 +247,78 @@ module pwl_launch (
     end
   end
 
+  // ALLOCATION ORDER
+  // The core of every waiting warp, oldest first. A pick removes its core's first entry and
+  // the entries behind it move up. A counted age would wrap, because a head can wait through
+  // any number of allocations to other cores.
+  localparam int WAITING = 32;
+
+  logic [5:0]         order_count_q;
+  logic [1:0]         order_core_q [WAITING];
+  logic [WAITING-1:0] order_match [CORES];
+  logic [WAITING-1:0] order_behind [CORES];
+  logic [WAITING-1:0] order_shift;
+  logic [1:0]         order_up [WAITING];
+  logic [5:0]         order_tail;
+  logic               older_q [CORES][CORES];
+
+  always_comb begin
+    for (int c = 0; c < CORES; c++) begin
+      for (int k = 0; k < WAITING; k++) begin
+        order_match[c][k] = 6'(k) < order_count_q && order_core_q[k] == 2'(c);
+      end
+      order_behind[c][0] = order_match[c][0];
+      for (int k = 1; k < WAITING; k++) begin
+        order_behind[c][k] = order_behind[c][k - 1] | order_match[c][k];
+      end
+    end
+  end
+
+  always_comb begin
+    order_shift = '0;
+    for (int c = 0; c < CORES; c++) begin
+      order_shift = order_shift | ({WAITING{pop[c]}} & order_behind[c]);
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < WAITING - 1; k++) begin
+      order_up[k] = order_core_q[k + 1];
+    end
+    order_up[WAITING - 1] = order_core_q[WAITING - 1];
+  end
+
+  assign order_tail = order_count_q - 6'(pick);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_count_q <= '0;
+    end else begin
+      order_count_q <= order_tail + 6'(al_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < WAITING; k++) begin
+      if (al_valid && order_tail == 6'(k)) begin
+        order_core_q[k] <= al_core;
+      end else if (order_shift[k]) begin
+        order_core_q[k] <= order_up[k];
+      end
+    end
+  end
+
+  // Head i is older than head j when core i's first entry lies ahead of core j's. The
+  // registered order is one cycle late, which is safe because a head is reloaded at the
+  // earliest two cycles after its core's list changes.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < CORES; i++) begin
+      for (int j = 0; j < CORES; j++) begin
+        older_q[i][j] <= |(order_match[i] & ~order_behind[j]);
+      end
+    end
+  end
+
   // WARP CHOICE
   // The bus takes the oldest head whose core was ready at the last edge and whose tile is
   // next. An unchecked head of a ready core may be next, so it holds off every younger
@@ -274,7 +328,6 @@ module pwl_launch (
   logic       active_q;
   logic [3:0] candidate;
   logic [3:0] eligible;
-  logic       older [CORES][CORES];
   logic [3:0] winner;
   logic [1:0] winner_index;
   head_t      winner_head;
@@ -292,22 +345,11 @@ module pwl_launch (
       candidate[c] = head_valid_q[c] & ready_q[c] & ~active_q & (~head_known_q[c] | head_next_q[c]);
       eligible[c] = candidate[c] & head_known_q[c];
     end
-    for (int i = 0; i < CORES; i++) begin
-      for (int j = 0; j < CORES; j++) begin
-        older[i][j] = 1'b0;
-      end
-    end
-    for (int i = 0; i < CORES; i++) begin
-      for (int j = i + 1; j < CORES; j++) begin
-        older[i][j] = head_q[i].age - head_q[j].age >= 6'd32;
-        older[j][i] = ~older[i][j];
-      end
-    end
     for (int c = 0; c < CORES; c++) begin
       winner[c] = eligible[c];
       for (int j = 0; j < CORES; j++) begin
         if (j != c) begin
-          winner[c] = winner[c] & (~candidate[j] | older[c][j]);
+          winner[c] = winner[c] & (~candidate[j] | older_q[c][j]);
         end
       end
     end

@@ -18,7 +18,6 @@ module pwl_warp_table (
   input  logic [7:0] alloc_gran,
   input  logic [9:0] alloc_base,
   input  logic [5:0] alloc_count,
-  input  logic [5:0] alloc_age,
   input  logic       link_valid,
   input  logic [4:0] link_slot,
   input  logic [4:0] link_next,
@@ -36,8 +35,7 @@ module pwl_warp_table (
   output logic [5:0] read_prim,
   output logic [5:0] read_tile,
   output logic [5:0] read_ticket,
-  output logic [3:0] read_quads,
-  output logic [5:0] read_age
+  output logic [3:0] read_quads
 );
 
   localparam int SLOTS = 32;
@@ -54,7 +52,6 @@ module pwl_warp_table (
     logic [7:0] gran;
     logic [9:0] base;
     logic [5:0] count;
-    logic [5:0] age;
   } alloc_t;
 
   close_t close_q [SLOTS];
@@ -74,7 +71,6 @@ module pwl_warp_table (
   assign alloc_in.gran = alloc_gran;
   assign alloc_in.base = alloc_base;
   assign alloc_in.count = alloc_count;
-  assign alloc_in.age = alloc_age;
 
   // RECORDS
   // Each field group has its own writer and its own clock gate per slot.
@@ -139,7 +135,6 @@ module pwl_warp_table (
   assign read_gran = alloc_out.gran;
   assign read_base = alloc_out.base;
   assign read_count = alloc_out.count;
-  assign read_age = alloc_out.age;
   assign read_prim = close_out.prim;
   assign read_tile = close_out.tile;
   assign read_ticket = close_out.ticket;

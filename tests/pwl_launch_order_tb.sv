@@ -868,8 +868,8 @@ module pwl_launch_order_tb;
 
   // TEST: TWO HEADS 33 ALLOCATIONS APART
   // Core 0 holds warp A and is not ready while 32 warps launch through cores 2 and 3. Warp B of another tile then
-  // goes to core 1, and cores 0 and 1 become ready in one cycle. Both heads are next, and A is the older, but its
-  // six-bit age reads younger. Launch misorders this case, so the round runs only with +test=age_span.
+  // goes to core 1, and cores 0 and 1 become ready in one cycle. Both heads are next and A is the older. A six-bit
+  // allocation age would read A as the younger.
   task automatic age_span_round();
     int tile;
     tile = urange(0, 63);
@@ -985,6 +985,7 @@ module pwl_launch_order_tb;
       ticket_ahead_round(0);
       ticket_ahead_round(urange(1, 13));
       for (int k = 0; k < 12; k++) old_head_round(k);
+      age_span_round();
     end
     finish_bench();
   end
