@@ -188,8 +188,8 @@ rule that 1.0 already had.
        32 waiting warps bounds how many warps wait, not how many allocations pass while one waits. Release 1.0 has
        the same compare.
      - medium
-     - Not made yet. The order of two heads needs, per warp, which warps of the other cores were waiting at its
-       allocation and are still waiting (for example a count per other core, decremented as that core launches).
-       A wider age only moves the limit. Tile order is not affected, since tickets decide it.
-     - ``make launch-age-span`` (``+test=age_span`` of the launch-order bench), which fails, listed in
-       ``signoff/pending``
+     - Made in release 1.2. A wider age would only move the limit, so the age is dropped. Launch keeps the cores of
+       all waiting warps in one allocation-order list, and head i is older than head j when core i's first entry
+       lies ahead of core j's. Tile order was never affected, since tickets decide it.
+     - The launch-order bench's age-span round, at the end of every default run and alone in ``make
+       launch-age-span``. It failed on 1.1's RTL (``runs/verify-1.rst``) and passes on 1.2's.
