@@ -15,6 +15,13 @@ the linked core queues and the order check. Its faults are marked C. Each was in
 with the fixed rule in each case, and the plan now states it. C-5 was found later, by the launch-order bench, in a
 rule that 1.0 already had.
 
+Release 1.2's allocation-order list (the plan's section on launch order) was reviewed on the requirements, the plan,
+the interface specification and the changed launch RTL, with a bench of the launch unit alone in Verilator and
+Icarus that compared the list with a reference every cycle. The cases worked were an allocation and a pick in one
+cycle, a full list, the earliest head load after a push to an empty queue, two heads next in one cycle, reset in
+mid-warp, and C-5 with 33, 40 and 70 warps passing. No functional fault was found. The one fault, in the plan's
+text, is marked L.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -193,3 +200,10 @@ rule that 1.0 already had.
        lies ahead of core j's. Tile order was never affected, since tickets decide it.
      - The launch-order bench's age-span round, at the end of every default run and alone in ``make
        launch-age-span``. It failed on 1.1's RTL (``runs/verify-1.rst``) and passes on 1.2's.
+   * - L-1
+     - The plan's cost of the list counted only flops (82 more, 222 fewer) and the subtractors taken out, so it read
+       as a saving. The list's matches, shift and relations add about 1,500 generic cells to launch, and the block
+       grows.
+     - low
+     - The plan gives the flat synthesis figures: 54,230 cells against 53,640, on 1.1's die.
+     - The synthesis of the 1.2 layout run (``runs/signoff-11.rst``)

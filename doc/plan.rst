@@ -253,7 +253,10 @@ counted age of any width therefore wraps in some traffic, and a wrapped age can 
   registered relations are one cycle late. That is safe because a head is loaded at the earliest two cycles after
   its core's entries change, and picks are at least seven cycles apart.
 - **Cost.** The list is 64 flops and the count 6, and the registered relations 12. The record loses its six-bit age
-  (192 flops), and the heads and launch's age counter lose 30. The choice no longer needs six six-bit subtractors.
+  (192 flops), and the heads and launch's age counter lose 30. The list's matches, shift and relations add more
+  logic than the six age subtractors took out, so the block grows. The flat synthesis gives 54,230 cells (11,405
+  flops, 8,185 um2 with scan flops) against 1.1's 53,640 (11,545 flops, 8,159 um2), and the outline rule keeps
+  1.1's die at 51.7%.
 
 The choice rule of the interface specification is unchanged and is now exact. What the ports show changes only in
 the case of design review C-5, where the older head now launches first.
