@@ -226,6 +226,7 @@ ci:
 
 ci-model:
 	$(MODEL_PYTHON) -m pytest -q tests/test_model.py
+	$(MAKE) formal-launch formal-launch-bad
 
 ci-function:
 	signoff run signoff/pwl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
@@ -293,6 +294,37 @@ LAUNCH_AGE_WORK ?= build/launch_age_span
 launch-age-span:
 	$(PYTHON) scripts/new_logic_mutants.py --work $(LAUNCH_AGE_WORK) --bench pwl_launch_order_tb \
 		--plusargs '+seed=1 +test=age_span'
+
+# LAUNCH CHOICE PROOF
+# k-induction of the launch choice invariant in tests/formal/launch_props.sv with SymbiYosys, one solver call per
+# lemma group, and the covers that show its cases are reachable. The bad target frees the bus one beat early, and
+# a bounded check of the invariant alone must then fail.
+FORMAL_WORK ?= build/formal_launch
+FORMAL_PROOF = bus limit count0 count1 count2 count3 backlog deadline older main
+FORMAL_COPY = $(PYTHON) scripts/formal_launch_copy.py rtl/pwl_launch.sv
+
+.PHONY: formal-launch formal-launch-bad
+
+formal-launch:
+	rm -rf $(FORMAL_WORK)/proof && mkdir -p $(FORMAL_WORK)/proof
+	cp tests/formal/launch_* $(FORMAL_WORK)/proof/
+	$(FORMAL_COPY) $(FORMAL_WORK)/proof/pwl_launch.sv
+	cd $(FORMAL_WORK)/proof && sby -f launch_order.sby $(FORMAL_PROOF) reach || true
+	@for task in $(FORMAL_PROOF) reach; do \
+	  status=$$(cat $(FORMAL_WORK)/proof/launch_order_$$task/status 2>/dev/null); \
+	  echo "formal-launch: $$task $${status:-no status}"; \
+	  case "$$status" in PASS*) ;; *) echo "formal-launch: FAIL"; exit 1;; esac; \
+	done
+	@echo "formal-launch: every lemma group and the invariant proved, every cover reached"
+
+formal-launch-bad:
+	rm -rf $(FORMAL_WORK)/bad && mkdir -p $(FORMAL_WORK)/bad
+	cp tests/formal/launch_* $(FORMAL_WORK)/bad/
+	$(FORMAL_COPY) $(FORMAL_WORK)/bad/pwl_launch.sv --four-beats
+	cd $(FORMAL_WORK)/bad && sby -f launch_order.sby four_beats || true
+	grep -q '^FAIL' $(FORMAL_WORK)/bad/launch_order_four_beats/status
+	grep -q 'failed assertion .*unchecked_not_older' $(FORMAL_WORK)/bad/launch_order_four_beats/logfile.txt
+	@echo "formal-launch-bad: the invariant fails with a four-beat bus"
 
 include flow/views.mk
 include flow/picture.mk
