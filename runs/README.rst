@@ -299,3 +299,12 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - SIGNOFF PASS, 29 checks and every script; views and ``runs/signoff.csv`` unchanged
      - 8,967 um2 signed, die 29,276
+   * - `rebuild-1.0 <rebuild-1.0.rst>`_, attempt D, ``make signoff`` from an empty build on a clean clone of 338a2e3
+     - whole run, unbroken, exit 2 after 148 min
+     - +13.5
+     - 0.0
+     - +7.4
+     - 0
+     - 28 checks pass; ``lock`` fails, since the locked die-area goal changed after 338a2e3 (met, 30,218 against
+       30,219); views and ``runs/signoff.csv`` unchanged
+     - 9,576 um2 signed, die 30,218
