@@ -308,3 +308,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 28 checks pass; ``lock`` fails, since the locked die-area goal changed after 338a2e3 (met, 30,218 against
        30,219); views and ``runs/signoff.csv`` unchanged
      - 9,576 um2 signed, die 30,218
+   * - `port-reference-1 <port-reference-1.rst>`_, signoff-10's signed database read four ways
+     - timing only
+     - +1.11 (SS alone), +3.79 (SS and FF)
+     - 
+     - 
+     - 
+     - 
+     - the port reference register depends on the corners loaded
