@@ -316,3 +316,19 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 
      - 
      - the port reference register depends on the corners loaded
+   * - `signoff-11 <signoff-11.rst>`_, release 1.2, ``make signoff`` from an empty build on a clean clone of fd0b61a
+     - whole run, exit 2 after 245 min (58 min of it held)
+     - +30.8
+     - 0.0
+     - +6.7
+     - 0
+     - 28 checks pass, ``rebuilt`` fails (1.1's Liberty views); every script passes; no ECO
+     - 8,946 um2 signed, die 29,276
+   * - `release-1.2 <release-1.2.rst>`_, ``signoff run --release`` on signoff-11's database at 533bf73
+     - release run
+     - +30.8
+     - 0.0
+     - +6.7
+     - 0
+     - SIGNOFF PASS, 30 checks
+     - 8,946 um2 signed, die 29,276
