@@ -332,3 +332,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - SIGNOFF PASS, 30 checks
      - 8,946 um2 signed, die 29,276
+   * - `signoff-12 <signoff-12.rst>`_, release 1.2, ``make signoff`` at 93bf560 over signoff-11's build
+     - pre-ECO timing to the end, exit 0 after 33 min
+     - +30.8
+     - 0.0
+     - +6.7
+     - 0
+     - SIGNOFF PASS, 29 checks and every script; views and ``runs/signoff.csv`` unchanged
+     - 8,946 um2 signed, die 29,276
