@@ -328,3 +328,25 @@ formal-launch-bad:
 
 include flow/views.mk
 include flow/picture.mk
+
+# RELEASE 1.3: FUNCTIONAL ECO
+# Release 1.3 adds the STATUS register and the register map revision in ID as an ECO on release 1.2's signed
+# database. 1.2's sources stay as they are, so that make rebuilds its database. The patches in eco/ are applied to a
+# copy of the sources in ECO_SRC, and build/eco/design.json names the patched files for the ECO's sign-off
+# configuration (signoff/pwl_eco.toml).
+ECO_WORK := build/eco
+ECO_SRC := $(ECO_WORK)/src
+ECO_COPIED := rtl tb tests scripts model constraints design.json
+
+.PHONY: eco-src
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in eco/*.patch; do patch --quiet --forward -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; d = json.load(open("design.json")); \
+		d["files"] = ["$(ECO_SRC)/" + f for f in d["files"]]; \
+		d["bench"]["files"] = ["$(ECO_SRC)/" + f for f in d["bench"]["files"]]; \
+		d["bench"]["data"] = ["$(ECO_SRC)/" + f for f in d["bench"]["data"]]; \
+		d["spec"] = "doc/interface.rst"; \
+		json.dump(d, open("$(ECO_WORK)/design.json", "w"), indent=2)'

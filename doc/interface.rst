@@ -439,8 +439,8 @@ request and acknowledge handshake, which takes about four ``pclk`` cycles. An er
    * - 0x000
      - ID
      - RO
-     - 0x50574C01
-     - identification
+     - 0x50574C02
+     - bits 31:8 identification (0x50574C), bits 7:0 register map revision
    * - 0x004
      - CTRL
      - RW
@@ -486,6 +486,12 @@ request and acknowledge handshake, which takes about four ``pclk`` cycles. An er
      - RO
      - 0x0
      - read returns on ``rd_rsp_*``
+   * - 0x028
+     - STATUS
+     - RO
+     - 0x0
+     - bits 3:0 RESERVED, core c holds at least one warp-slot reservation; bit 4 WAITING, a closed warp waits for
+       allocation
 
 Unused bits read as zero and ignore writes. The counters are 32 bits and wrap. The following give ``apb_pslverr``:
 an address with bits 1:0 nonzero, an unmapped address, a write to a read-only register, a write to ``GRAN_WARP`` whose bits 7:0 are 0,
@@ -496,6 +502,33 @@ A write to ``GRAN_CORE`` that is accepted sets every core's free granules to the
 no core holds a reservation, so no reserved granule is lost or counted twice. Writes of ``CTRL``, ``CORE_MASK`` and
 ``GRAN_WARP`` act on the next allocation decisions. Bits written as 1 in ``ERR_STATUS`` are cleared. An error event in
 the same cycle as its clear leaves the bit set.
+
+The register map has revision 0x02. Releases up to 1.2 have revision 0x01: they read ``ID`` as 0x50574C01 and answer
+0x028 with ``apb_pslverr``, like any unmapped address. Addresses 0x02C and above are unmapped in both.
+
+Status and granule changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core-domain access is performed in one ``clk`` cycle, some cycles after it starts on APB. A ``STATUS`` read performed
+in cycle n returns what the allocation decision of cycle n sees. ``RESERVED[c]`` is 1 when core c holds a reservation
+made before cycle n that no release sampled before the edge that starts cycle n has freed. ``WAITING`` is 1 when a
+closed warp is offered to the decision of cycle n, whether or not that decision allocates it and whatever ``CTRL``
+holds. A reservation made in cycle n, and a release sampled at the edge that starts cycle n, show from cycle n+1.
+
+A write to ``GRAN_CORE`` performed in cycle n is accepted when its value is at most 256, no core holds a reservation in
+cycle n-1 and no warp is allocated in cycle n-1. Software changes the granules per core with this sequence:
+
+1. Read ``ID``. Use ``STATUS`` only if bits 7:0 are 0x02 or above.
+2. Write 0 to ``CTRL``. No decision after this write's response allocates a warp.
+3. Read ``STATUS`` until a response without ``apb_pslverr`` has bits 3:0 at 0.
+4. Write ``GRAN_CORE``.
+5. Write 1 to ``CTRL``.
+
+Any response with ``apb_pslverr`` in steps 2 to 5 restarts the sequence at step 2. The write of step 4 is then accepted
+unless the core reset acts between the write of step 2 and the write of step 4. A core reset alone returns ``CTRL`` to
+0x1, so warps are allocated again, and it answers an access that meets it with ``apb_pslverr`` and ``apb_prdata`` at
+0. Only responses without ``apb_pslverr`` count in step 3 for this reason, and a part of release 1.2 or earlier, which
+answers 0x028 the same way, never passes step 3.
 
 Resets
 ------
@@ -556,3 +589,11 @@ Requests that meet
      - the bit stays set
    * - ``GRAN_CORE`` write with reservations held
      - refused with ``apb_pslverr``
+   * - ``STATUS`` read and a reservation on core c in the cycle the read is performed
+     - ``RESERVED[c]`` shows the state before the reservation
+   * - ``STATUS`` read and a release of core c sampled at the edge that starts the cycle the read is performed
+     - ``RESERVED[c]`` shows the state before the release
+   * - ``STATUS`` read and the allocation of the waiting warp in the cycle the read is performed
+     - ``WAITING`` is 1
+   * - ``STATUS`` read meets the core reset
+     - ``apb_pslverr`` with ``apb_prdata`` 0
