@@ -350,6 +350,64 @@ and counter update share one cycle with the primitive-table lookup of the oldest
 and the derates in, the worst paths were the allocator's ``any_reserved`` into the packer (+85.8 ps) and the first
 setup subtractor's alignment (+90.3 ps).
 
+Closing ECO
+-----------
+
+``make signoff`` first times the routed database with sign-off's own timing group and extraction. The closing ECO
+(``make eco``, ``flow/scripts/eco.tcl``) then reads those parasitics and the project's constraints and repairs what
+they show on the routed database. Its result, the ``eco`` variant, is the signed database. With nothing to repair,
+the database is written through unchanged. The repairs come in this order:
+
+- Setup misses, where no slew or capacitance miss stands, are repaired by swapping cells on the failing paths to a
+  faster flavor of the same footprint, with hold kept at its floor (``runs/signoff-9.rst``).
+- Hold misses alone, in either mode, are repaired by swaps to a slower flavor (``runs/eco-2.rst``).
+- Anything else (slew, capacitance, or setup or hold that no swap reaches) is repaired with new and resized cells, and
+  the nets on added, resized or moved cells are routed again on ``ROUTE_CORES`` threads.
+
+The flavors of a cell share one footprint and pin layout, so a swap changes no wire, and a cell that only changed
+flavor keeps its wires in the routed repair as well.
+
+While the router runs, every other routed net is held as special wiring (``flow/scripts/eco_hold.tcl``). The router
+routes the changed nets alone and moves no neighbour, and the held nets get their own wires back unchanged
+(``runs/eco-4.rst``). We hold them because a reroute over the whole block cost a 36-minute first pass for one hold
+buffer and left 1,595 spacing violations (``runs/eco-3.rst``). ``make eco-hold-check`` holds every net of a routed
+database and compares the held geometry with the nets' own wiring in KLayout, layer by layer. ``make
+eco-hold-check-bad`` shows it failing on a held DEF with wire segments removed.
+
+Holding has two weak points:
+
+- A held net cannot move. If a new or resized cell needs a track that a held wire takes, the stage fails on its
+  violation count and writes no database, since the ECO does not release the blocking nets and route them again.
+  In 1.0, eco-4's one hold buffer routed with 0 violations. In the first 1.1 sign-off run (``runs/signoff-6.rst``)
+  75 slew misses on one net were repaired with 33 cells, the router left 4 violations on M2 beside the held nets,
+  and the run stopped. The flow now repairs that slew before detailed routing.
+- The router's count after a routed repair does not cover every rule against the held wiring. In signoff-8 it
+  reported 0 violations after the reroute of one 86-pin net, and sign-off's rule check found 3 corner-spacing
+  violations on M2 and M3 between that net and held nets (``runs/signoff-8.rst``). Since 2392b72 setup goes to
+  flavor swaps first and the net of a flavor-only cell is not rerouted, so the signed databases hold no rerouted
+  net. A routed repair still depends on sign-off's rule check to find such a violation.
+
+The ECO does not repair antennas. The kit has no antenna rules, so sign-off marks the antenna check not applicable.
+
+The ECO loads SS and FF together, so its port delays take another reference register than sign-off's per-corner
+runs take, 2.7 ps earlier at SS. Release 1.1's worst input path, ``rd_req_addr[33]``, read +3.8 ps in the ECO and
++1.1 ps in sign-off (``runs/port-reference-1.rst``). The ECO does not correct for this yet.
+
+Hold after routing
+------------------
+
+The flow repairs hold against the global router's estimate, with a 10 ps margin (``HOLD_SLACK_MARGIN``), and from
+release 1.1 it repairs port paths to 20 ps after global route (``flow/scripts/port_hold.tcl``). What the extraction
+takes beyond that margin is left to the ECO. ``make hold-drift`` compares each endpoint's hold slack after global
+route, which the flow's repair sees, with its slack on the pre-ECO run's extraction, per path class.
+
+- In 1.0 the path from ``scan_in[3]`` left global route at +13.15 ps and lost 16.3 ps to the extraction. The ECO
+  swapped ``scan_in_buffer_3`` to a slower flavor, from -3.14 to +7.10 ps (``runs/signoff-4.rst``).
+- In 1.1 the routed base met hold in both modes before the ECO, at worst +0.36 ps (func, FF) in signoff-6 and
+  +4.71 ps in signoff-8. Both margins are thin. On signoff-8's base the port paths drifted by at most 10.6 ps and
+  kept 11.7 ps of hold, but one scan link drifted by 20.4 ps, beyond the flow's 10 ps margin, and sets the block's
+  hold margin (``runs/hold-drift-2.rst``).
+
 Verification
 ------------
 

@@ -5,6 +5,9 @@ One row for each run that decided something. Timing is at the slow corner (SS, 0
 10% on the SRAM macros, 40 ps setup and 8 ps hold uncertainty, scan flops in place and ideal clocks. The SRAMs
 have a typical view only, so every figure on an SRAM path is an estimate.
 
+`releases <releases.rst>`_ tells how each release was frozen, signed off and rebuilt, and gives the times of
+``make ci``.
+
 .. list-table::
    :header-rows: 1
 
