@@ -512,15 +512,16 @@ Status and granule changes
 A core-domain access is performed in one ``clk`` cycle, some cycles after it starts on APB. A ``STATUS`` read performed
 in cycle n returns what the allocation decision of cycle n sees. ``RESERVED[c]`` is 1 when core c holds a reservation
 made before cycle n that no release sampled before the edge that starts cycle n has freed. ``WAITING`` is 1 when a
-closed warp is offered to the decision of cycle n, whether or not that decision allocates it and whatever ``CTRL``
-holds. A reservation made in cycle n, and a release sampled at the edge that starts cycle n, show from cycle n+1.
+closed warp is offered to the decision of cycle n, whether or not its primitive's plane equations are written, that
+decision allocates it or ``CTRL`` allows allocation. A reservation made in cycle n, and a release sampled at the edge that starts cycle n, show from cycle n+1.
 
 A write to ``GRAN_CORE`` performed in cycle n is accepted when its value is at most 256, no core holds a reservation in
 cycle n-1 and no warp is allocated in cycle n-1. Software changes the granules per core with this sequence:
 
 1. Read ``ID``. Use ``STATUS`` only if bits 7:0 are 0x02 or above.
 2. Write 0 to ``CTRL``. No decision after this write's response allocates a warp.
-3. Read ``STATUS`` until a response without ``apb_pslverr`` has bits 3:0 at 0.
+3. Read ``STATUS`` and ``CTRL`` until both respond without ``apb_pslverr``, ``STATUS`` bits 3:0 are 0 and ``CTRL``
+   is 0. If ``CTRL`` reads 1, restart at step 2.
 4. Write ``GRAN_CORE``.
 5. Write 1 to ``CTRL``.
 
@@ -528,7 +529,10 @@ Any response with ``apb_pslverr`` in steps 2 to 5 restarts the sequence at step 
 unless the core reset acts between the write of step 2 and the write of step 4. A core reset alone returns ``CTRL`` to
 0x1, so warps are allocated again, and it answers an access that meets it with ``apb_pslverr`` and ``apb_prdata`` at
 0. Only responses without ``apb_pslverr`` count in step 3 for this reason, and a part of release 1.2 or earlier, which
-answers 0x028 the same way, never passes step 3.
+answers 0x028 the same way, never passes step 3. The ``CTRL`` read of step 3 ends a poll that a core reset would
+otherwise keep waiting behind new reservations. A core reset after step 4 returns ``GRAN_CORE`` to 0x80 like every
+core-domain register, and the block gives no sign of it. Software learns of core resets from the partition's reset
+control and writes its configuration again.
 
 Resets
 ------
