@@ -65,7 +65,7 @@ signoff: final
 	test -s $(PRE_ECO_OUT)/parasitics/SS.spef && test -s $(PRE_ECO_OUT)/parasitics/FF.spef
 	$(MAKE) eco ECO_SPEF_DIR=$(abspath $(PRE_ECO_OUT))/parasitics
 	$(MAKE) views
-	$(MAKE) signoff-check
+	status=0; $(MAKE) signoff-check || status=1; $(MAKE) signoff-eco || status=1; exit $$status
 
 # The sign-off run on the signed database and the project's scripts, the last step of make signoff
 .PHONY: signoff-check
@@ -218,15 +218,22 @@ MODEL_PYTHON ?= /usr/bin/python3
 # every database unchanged, so the stage records leave the switch out, as they do NUM_CORES.
 CI_FLOW = NUM_CORES=$(CI_CORES) SKIP_REPORT_METRICS=1
 
-.PHONY: ci ci-model ci-function ci-flow ci-place ci-check-place ci-early
+.PHONY: ci ci-model ci-function ci-flow ci-eco ci-place ci-check-place ci-early
 
 ci:
-	$(MAKE) -j3 ci-model ci-function ci-flow
-	@echo "ci: 3 passed, 0 failed"
+	$(MAKE) -j4 ci-model ci-function ci-flow ci-eco
+	@echo "ci: 4 passed, 0 failed"
 
 ci-model:
 	$(MODEL_PYTHON) -m pytest -q tests/test_model.py
 	$(MAKE) formal-launch formal-launch-bad
+
+# The release 1.3 patch on a copy of the sources: the ECO configuration's lock, design and bench checks, and the
+# patch's new-logic mutants, each mutant stopped at its first failing run
+ci-eco:
+	$(MAKE) eco-src
+	signoff run signoff/pwl_eco.toml --only lock,design,bench --out build/signoff/ci-eco -j $(SIGNOFF_CORES)
+	$(MAKE) eco-mutants ECO_MUTANT_ARGS=--first-catch
 
 ci-function:
 	signoff run signoff/pwl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
@@ -336,7 +343,7 @@ include flow/picture.mk
 # configuration (signoff/pwl_eco.toml).
 ECO_WORK := build/eco
 ECO_SRC := $(ECO_WORK)/src
-ECO_COPIED := rtl tb tests scripts model constraints design.json
+ECO_COPIED := rtl tb tests scripts model constraints signoff design.json
 
 .PHONY: eco-src
 eco-src:
@@ -350,3 +357,82 @@ eco-src:
 		d["bench"]["data"] = ["$(ECO_SRC)/" + f for f in d["bench"]["data"]]; \
 		d["spec"] = "doc/interface.rst"; \
 		json.dump(d, open("$(ECO_WORK)/design.json", "w"), indent=2)'
+
+# The patched RTL is synthesized with 1.2's settings in a work folder of its own.
+ECO_SYNTH_WORK := $(abspath $(ECO_WORK))/synth
+ECO_SYNTH := $(ECO_SYNTH_WORK)/results/asap7/pwl/base/1_2_yosys.v
+ECO_SYNTH_SOURCES = $(sort $(wildcard $(abspath $(ECO_SRC))/rtl/*.sv))
+
+.PHONY: eco-synth eco-patch status-eco
+eco-synth: eco-src
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ECO_SYNTH_WORK) \
+		NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(shell command -v openroad) YOSYS_EXE=$(shell command -v yosys) \
+		DONT_USE_CELLS="$(DONT_USE)" VERILOG_FILES="$(ECO_SYNTH_SOURCES)" synth
+
+# Roots of the patch, found by comparing every register, clock-gate enable, macro input and output port of 1.2's
+# synthesis with the patched synthesis, and the roots' cones in the patched synthesis
+ECO_LIBS = $(foreach kind,AO INVBUF OA SIMPLE,$(foreach vt,LVT RVT SLVT,\
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*.lib.gz)))
+ECO_PATCH := $(abspath $(ECO_WORK))/patch.tsv
+
+eco-patch: eco-synth
+	$(PYTHON) scripts/eco_cones.py --before $(RESULTS)/1_2_yosys.v --after $(ECO_SYNTH) \
+		--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(CELL_LEFS)) --lib $(ECO_LIBS) \
+		--work $(ECO_WORK)/roots --out $(ECO_PATCH)
+
+# The ECO on 1.2's signed database, in the status variant: the edit and setup repair at the slow corner alone, hold
+# repair at the fast corner alone, then the reroute of the changed nets with every other net held, and fill.
+STATUS_RESULTS := $(WORK)/results/asap7/pwl/status
+STATUS_ODB := $(STATUS_RESULTS)/6_final.odb
+
+status-eco: eco-patch
+	mkdir -p $(STATUS_RESULTS)
+	cp $(SIGNED_ODB) $(STATUS_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(STATUS_RESULTS)/6_0_routed.sdc
+	rm -f $(STATUS_RESULTS)/eco_changed_nets.txt
+	$(ORFS) FLOW_VARIANT=status CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_edit.tcl \
+		RUN_LOG_NAME_STEM=6_0_1_status_edit ECO_PATCH=$(ECO_PATCH)
+	$(ORFS) FLOW_VARIANT=status CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_hold.tcl \
+		RUN_LOG_NAME_STEM=6_0_2_status_hold
+	$(ORFS) FLOW_VARIANT=status run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_route.tcl \
+		RUN_LOG_NAME_STEM=6_0_3_status_route
+	$(LEAF_CHECK) || { $(ORFS) FLOW_VARIANT=status run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_leaf_remedy.tcl \
+		RUN_LOG_NAME_STEM=6_0_4_clock_leaf_remedy && $(LEAF_CHECK); }
+	$(ORFS) FLOW_VARIANT=status do-6_report
+	$(ORFS) FLOW_VARIANT=status do-gds
+
+# TT clock slew at the leaf that set 1.2's clock slew, on the ECO's own extraction, before the final database is
+# written. The remedy, a faster flavor of the leaf's driver, runs only when it is over.
+LEAF_PIN := u_core_regs.comp_count_q[16]$$_SDFF_PP0_/CLK
+LEAF_CHECK = (LEAF_ODB=$(STATUS_RESULTS)/6_1_fill.odb LEAF_SDC=$(STATUS_RESULTS)/6_1_fill.sdc LEAF_PIN='$(LEAF_PIN)' \
+	LEAF_LIMIT_PS=60 FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit flow/scripts/clock_leaf.tcl \
+	> $(STATUS_RESULTS)/clock_leaf.log 2>&1; status=$$?; grep "^clock_leaf" $(STATUS_RESULTS)/clock_leaf.log; exit $$status)
+
+# New-logic mutants of the release 1.3 patch, run by the patched copy's own script on the patched bench
+ECO_MUTANT_JOBS ?= 4
+
+.PHONY: eco-mutants
+eco-mutants: eco-src
+	cd $(ECO_SRC) && $(PYTHON) scripts/new_logic_mutants.py -j $(ECO_MUTANT_JOBS) --list $(CURDIR)/eco/new_logic_mutants.toml \
+		--config $(CURDIR)/signoff/pwl.toml --work $(abspath $(ECO_WORK))/mutants $(ECO_MUTANT_ARGS)
+
+# RELEASE 1.3 SIGN-OFF
+# The ECO's database gets its own views, sign-off run and the same project scripts as 1.2's.
+STATUS_VIEWS := build/views-1.3
+
+.PHONY: signoff-eco signoff-check-eco
+signoff-eco: status-eco
+	$(MAKE) views VIEWS_RESULTS=$(STATUS_RESULTS) VIEWS_DIR=$(STATUS_VIEWS)
+	$(MAKE) signoff-check-eco
+
+signoff-check-eco:
+	@failed=""; \
+	signoff run signoff/pwl_eco.toml -j $(NUM_CORES) --record || failed="$$failed signoff"; \
+	$(MAKE) read-in VIEWS_RESULTS=$(STATUS_RESULTS) VIEWS_DIR=$(STATUS_VIEWS) READ_IN_DIR=build/read_in-1.3 \
+		|| failed="$$failed read-in"; \
+	$(CHECK_SLICES) SLICE_ODB=$(STATUS_ODB) RUN_LOG_NAME_STEM=6_check_slices_status || failed="$$failed slices"; \
+	$(DESIGN_FIGURES) FIGURES_ODB=$(STATUS_ODB) RUN_LOG_NAME_STEM=6_design_figures_status || failed="$$failed figures"; \
+	$(MAKE) scan-sim SCAN_ODB=$(STATUS_ODB) || failed="$$failed scan-sim"; \
+	$(MAKE) four-state SCAN_ODB=$(STATUS_ODB) || failed="$$failed four-state"; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
+	echo "make signoff-eco: the ECO's sign-off run and every script passed"

@@ -261,6 +261,70 @@ counted age of any width therefore wraps in some traffic, and a wrapped age can 
 The choice rule of the interface specification is unchanged and is now exact. What the ports show changes only in
 the case of design review C-5, where the older head now launches first.
 
+STATUS register in release 1.3
+------------------------------
+
+Release 1.3 adds the read-only ``STATUS`` register at 0x028 and the register map revision 0x02 in ``ID`` (the
+interface specification, Status and granule changes). It is made as a functional ECO on release 1.2's signed
+database, so 1.2's RTL, bench and flow scripts stay as they are and ``make`` still rebuilds 1.2. The RTL change and
+the bench change are patches in ``eco/`` that ``make eco-src`` applies to a copy of the sources.
+
+- **RTL.** The allocator gives one bit per core that is 1 when any of the core's 16 ``free_slot_q`` bits is 0. The
+  core registers read those four bits and the packer's closed-warp head valid (``cw_valid``, a register) as
+  ``STATUS``. ``STATUS`` joins the count registers among the registers whose writes are refused, and the APB side's
+  decode bound (``LAST_INDEX``) moves from 9 to 10. No flop, port or clock gate is added.
+- **Roots.** ``scripts/eco_cones.py`` cuts both syntheses at every register, clock gate, macro and port, and compares
+  each point's function by name: every register's data pin, every clock-gate enable, every macro input and every
+  output port. A miter of all 14,065 points goes through ABC's SAT sweeping, which proves 14,021 equal, and each of
+  the rest is shown to differ by a random pattern or by a SAT call. The 44 roots are ``apb_prdata`` 0 to 31,
+  ``apb_pready``, ``apb_pslverr`` and ``waiting_q`` of the APB registers, the request toggle ``req_q``, ``rsp_err``
+  and ``rsp_rdata`` 0 to 4 of the handshake, and the enables of two clock gates: ``u_prdata_gate``, which loads
+  ``apb_prdata``, and the handshake's ``u_hold_gate``, which loads the held request. The decode bound drives both
+  enables, so a copy of the changed registers alone would leave the old enables and repeat the previous access on a
+  ``STATUS`` read. Registers are matched without the type suffix that Yosys appends (``$_DFF_P_``), since the two
+  syntheses infer two of them differently.
+- **Cones.** The roots' fan-in cones in the patched synthesis hold 209 cells, up to 204 leaves: register outputs and
+  input ports. Register names match between the syntheses and the database, gate and net names do not, so the cones
+  are copied as new cells (``eco13_*``) and connect to the database's leaves by register name. An input port leaf
+  is the output of the port's input buffer, behind the hold cells that 1.2 put on the port net, so no copied cone
+  starts on a port net. Each root pin then leaves its 1.2 net, and every 1.2 gate left without a load is removed,
+  back through its inputs. The comparison's cut gives 117 such gates.
+- **Placement.** Each new cell goes to the mean place of the pins that it connects (the driver of each input and the
+  loads of its output), and the new cells settle over 60 rounds with every 1.2 pin fixed. The ``free_slot_q``
+  reductions therefore sit beside the allocator's registers, and each of the 64 ``free_slot_q`` nets gains one
+  gate input next to its driver instead of 150 um of wire to the read data register. Detailed placement moves new
+  cells only, with every start cell locked, and a blockage keeps new cells out of a box 3 um wider than the clock
+  leaf of ``u_core_regs.comp_count_q[16]`` (below).
+- **Buffering and repair.** Every 1.2 cell and net is dont_touch while the resizer runs, so that repair_design and
+  repair_timing buffer and size the new nets and cells alone. Setup is repaired with the slow corner loaded alone,
+  hold with the fast corner alone, in the functional and shift constraints, since a session with both corners
+  takes another port reference register than sign-off (Closing ECO).
+- **Routing.** The nets of new cells, and the 1.2 nets that gain or lose a pin, are routed again with every other
+  net held (``flow/scripts/eco_hold.tcl``). The router's own check then runs over a box around each rerouted net,
+  since the router's count after a routed repair did not see signoff-8's corner-spacing violations. Fill follows.
+
+The new setup paths are the ``STATUS`` read, from ``free_slot_q`` in the allocator (x 172 to 191 um) to
+``rsp_rdata`` in the handshake (x 31 to 36 um), and the decode and ID paths on ``pclk``. For the read we budget
+60 ps of clock to output, 60 ps for the 16-input reduction, 200 ps for up to 150 um of buffered wire, 120 ps for the
+read multiplexer and 30 ps of setup, about 470 ps of the 1,160 ps that a 1.25 ns cycle leaves after 40 ps of
+uncertainty and 5% OCV. The ``pclk`` paths have half of a 10 ns period. The allocator's fit, choice and update loop
+gains only the gate inputs beside its registers, and is timed at the slow corner before routing against the same
+estimate on 1.2's database.
+
+We estimate 209 cells copied, 117 removed, up to 10 buffers on nets that cross the block and about 30 hold cells on
+port paths that now skip 1.2's hold cells, so about 250 cells added. The ECO's sign-off allows twice that.
+
+The clock leaf of ``u_core_regs.comp_count_q[16]`` sets 1.2's clock slew, 59.44 ps at TT against 60 ps
+(``flow/scripts/clock_leaf.tcl`` on signoff-11's database and extraction). Its net,
+``clknet_2_3_0_u_core_regs.comp_clk``, is driven by a ``BUFx12_ASAP7_75t_L`` at x 124 um and runs 113.5 um along
+the south edge to six sinks: a clock load inverter beside the driver, ``comp_count_q[7]`` at x 146 um and four
+count registers at x 37 um, 87 um from the driver. It carries 22.7 fF of wire and 4.4 to 5.9 fF of pins, and the
+far registers see the slow edge. The counter registers of ``u_core_regs`` and the new read multiplexer lie in the
+same module, so new wire beside the leaf could take its 0.6 ps. The ECO keeps new cells out of the box around the
+leaf and checks the TT clock slew at that pin on its own extraction before the database is written. If it is over,
+the remedy is a faster flavor of the leaf's driver, ``BUFx12_ASAP7_75t_SL`` on the same footprint, so no wire
+changes, and the ECO's sign-off configuration lists that cell under ``frozen.except``.
+
 Floorplan
 ---------
 

@@ -1,6 +1,36 @@
 include = "signoff/pwl.limits.toml"
 design = "build/eco/design.json"
 
+# Release 1.3: the STATUS register as a functional ECO on release 1.2's signed database (the plan, STATUS register
+# in release 1.3). make eco-src writes the patched sources and build/eco/design.json, and make status-eco the ECO's
+# database.
+[files]
+synth = "build/eco/synth/results/asap7/pwl/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/pwl/status/6_final.odb"
+gds = "build/flow/results/asap7/pwl/status/6_final.gds"
+
+# FROZEN
+[frozen]
+start = "build/flow/results/asap7/pwl/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO on release 1.2's signed database adds cells and moves none"
+
+# GOALS
+# No start cell moves and no register is added or removed. Cells added are bounded by twice the plan's estimate of
+# about 250.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "registers"
+min = 11405
+max = 11405
+
+[[goal]]
+figure = "cells_added"
+max = 500
+
 # MODES
 [[mode]]
 name = "func"
@@ -25,3 +55,65 @@ top = "pwl_launch_order_tb"
 files = ["build/eco/src/tests/pwl_launch_order_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# SCAN
+# The chains shift in the shift mode only, but the scan ports keep half of their chain's clock period in the
+# functional mode too, so that no scan path is left unconstrained there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped to scan flops after the floorplan and stitched into nine chains after global placement"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronizers and both reset pins are timed as inputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside reset pins, each synchronized in its own domain and used synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.req_q*", "u_cdc_handshake.ack_q*", "u_cdc_handshake.reset_level_q*"]
+reason = "request and acknowledge toggles and the APB reset level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.hold_write_q*", "u_cdc_handshake.hold_addr_q*", "u_cdc_handshake.hold_wdata_q*"]
+reason = "request held in the pclk domain, captured through a clock gate enabled by the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.rsp_rdata*", "u_cdc_handshake.rsp_err*"]
+reason = "response held in the clk domain, read once the synchronized acknowledge toggle matches the request"
+
+# HAND-OFF VIEWS
+# The views of 1.3 are written from the ECO's database into build/views-1.3. The abstract and the pin order must
+# equal 1.2's, so they are compared with 1.2's committed files.
+[[rebuilt]]
+committed = "views/pwl.lef"
+built = "build/views-1.3/pwl.lef"
+
+[[rebuilt]]
+committed = "views/pwl.pins"
+built = "build/views-1.3/pwl.pins"
+
+[[rebuilt]]
+committed = "views/1.3/pwl_ss.lib"
+built = "build/views-1.3/pwl_ss.lib"
+
+[[rebuilt]]
+committed = "views/1.3/pwl_ff.lib"
+built = "build/views-1.3/pwl_ff.lib"

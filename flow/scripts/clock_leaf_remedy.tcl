@@ -1,0 +1,23 @@
+# The remedy that the release 1.3 plan names for the clock leaf of u_core_regs.comp_count_q[16]: its driver takes the
+# SLVT flavor of its master, which has the same footprint and pins, so no wire changes.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] status_eco_common.tcl]
+foreach inst [$block getInsts] {
+    if {[status_eco::base_name [$inst getName]] eq {u_core_regs.comp_count_q[16]}} {
+        set net [[$inst findITerm CLK] getNet]
+    }
+}
+foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+    }
+}
+set master [[$driver getMaster] getName]
+if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
+    error "eco: the leaf driver [$driver getName] is $master, which has no faster flavor"
+}
+replace_cell [sta::db_inst_to_sta_inst $driver] $faster
+puts "eco: [$driver getName] $master -> $faster"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

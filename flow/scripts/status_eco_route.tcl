@@ -1,0 +1,83 @@
+# Release 1.3 ECO, third session: the changed nets are routed again with every other net held as it was routed in
+# 1.2, the router's own check runs on a box around each changed net, and the block is filled. Writes 6_1_fill.odb.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_2_hold.odb 6_0_routed.sdc
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_hold.tcl]
+
+set changed [dict create]
+set file [open $::env(RESULTS_DIR)/eco_changed_nets.txt]
+foreach name [split [read $file] "\n"] {
+    set net [$block findNet $name]
+    if {$name ne "" && $net ne "NULL"} {
+        dict set changed $name $net
+    }
+}
+close $file
+
+# GLOBAL ROUTE
+# The incremental global router routes the nets that change between its start and its end, so each changed net
+# gives up its wire and one pin is taken off and put back in that window.
+global_route -start_incremental
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+global_route -end_incremental
+puts "eco: [dict size $changed] nets to route again"
+
+# DETAILED ROUTE
+set_thread_count $::env(ROUTE_CORES)
+eco_hold::hold $block $changed
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_status.rpt -verbose 1
+set route_misses [drt::detailed_route_num_drvs]
+eco_hold::release
+if {$route_misses} {
+    error "eco: the router left $route_misses violations on the changed nets"
+}
+
+# ROUTER'S OWN CHECK AROUND THE CHANGED NETS
+# The box covers every changed net's pins and wires, 2 um wider on each side.
+set margin 2000
+set boxes {}
+dict for {name net} $changed {
+    set box [$net getTermBBox]
+    set wire [$net getWire]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+    if {$wire ne "NULL"} {
+        set wire_box [$wire getBBox]
+        if {$wire_box ne "NULL" && $wire_box ne ""} {
+            set x1 [expr {min($x1, [$wire_box xMin])}]
+            set y1 [expr {min($y1, [$wire_box yMin])}]
+            set x2 [expr {max($x2, [$wire_box xMax])}]
+            set y2 [expr {max($y2, [$wire_box yMax])}]
+        }
+    }
+    lappend boxes [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+}
+set markers 0
+set number 0
+foreach box $boxes {
+    set report $::env(REPORTS_DIR)/6_status_check_drc_$number.rpt
+    check_drc -box [lmap value $box {expr {$value / 1000.0}}] -output_file $report
+    if {[file exists $report]} {
+        set text [read [set handle [open $report]]]
+        close $handle
+        incr markers [regexp -all -line {^violation type} $text]
+    }
+    incr number
+}
+puts "eco: the router's check found $markers markers in [llength $boxes] boxes around the changed nets"
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
