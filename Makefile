@@ -436,3 +436,32 @@ signoff-check-eco:
 	$(MAKE) four-state SCAN_ODB=$(STATUS_ODB) || failed="$$failed four-state"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco: the ECO's sign-off run and every script passed"
+
+# The root comparison on bad inputs: 1.2's synthesis against itself must give no root, and against a copy with its
+# first AND2x2 gate turned into an OR2x2 must give roots whose cones hold that OR2x2.
+ECO_BAD = $(ECO_WORK)/bad
+ECO_CONES_BAD = $(PYTHON) scripts/eco_cones.py --before $(RESULTS)/1_2_yosys.v \
+	--lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(CELL_LEFS)) --lib $(ECO_LIBS)
+
+.PHONY: eco-roots-bad leaf-check-bad
+eco-roots-bad:
+	mkdir -p $(ECO_BAD)
+	$(ECO_CONES_BAD) --after $(RESULTS)/1_2_yosys.v --work $(ECO_BAD)/same --out $(ECO_BAD)/same.tsv \
+		| tee $(ECO_BAD)/same.log
+	grep -q "points compared, .* 0 changed$$" $(ECO_BAD)/same.log
+	awk '!done && /^  AND2x2_ASAP7_75t_[A-Z]+ / {sub(/AND2x2/, "OR2x2"); done = 1} {print}' $(RESULTS)/1_2_yosys.v \
+		> $(ECO_BAD)/changed.v
+	! cmp -s $(RESULTS)/1_2_yosys.v $(ECO_BAD)/changed.v
+	$(ECO_CONES_BAD) --after $(ECO_BAD)/changed.v --work $(ECO_BAD)/changed --out $(ECO_BAD)/changed.tsv \
+		| tee $(ECO_BAD)/changed.log
+	grep -q "^eco_cones: root " $(ECO_BAD)/changed.log
+	grep -q "^cell .* OR2x2_ASAP7_75t_" $(ECO_BAD)/changed.tsv
+	@echo "eco-roots-bad: no root against itself, and the changed gate was found"
+
+# The clock leaf check must fail on 1.2's database with a limit just below its 59.44 ps.
+leaf-check-bad:
+	mkdir -p $(ECO_WORK)
+	! (LEAF_ODB=$(abspath $(SIGNED_ODB)) LEAF_SDC=$(RESULTS)/6_final.sdc LEAF_PIN='$(LEAF_PIN)' LEAF_LIMIT_PS=59 \
+		LEAF_WORK=$(abspath $(ECO_WORK)) \
+		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit flow/scripts/clock_leaf.tcl > $(ECO_WORK)/leaf_bad.log 2>&1)
+	grep "^clock_leaf: over the limit" $(ECO_WORK)/leaf_bad.log

@@ -22,6 +22,13 @@ cycle, a full list, the earliest head load after a push to an empty queue, two h
 mid-warp, and C-5 with 33, 40 and 70 warps passing. No functional fault was found. The one fault, in the plan's
 text, is marked L.
 
+Release 1.3's ``STATUS`` register and its ECO (the plan's section on it) were reviewed on the requirements, the
+interface specification, the plan and release 1.2's APB, handshake and core register RTL. Faults E-1 to E-5 were
+found in the job's own plan before the work began and E-6 to E-16 in the review of the written plan. The cases worked
+without a fault were a ``STATUS`` read in the cycle of a reservation and of a release, the granule change with a warp
+closing as ``CTRL.ENABLE`` is cleared, a write to ``STATUS``, 0x028 against 0x02C in the APB decode, the count of
+the roots, the cell estimate and the clock leaf's geometry.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -207,3 +214,119 @@ text, is marked L.
      - low
      - The plan gives the flat synthesis figures: 54,230 cells against 53,640, on 1.1's die.
      - The synthesis of the 1.2 layout run (``runs/signoff-11.rst``)
+   * - E-1
+     - The decode bound (``LAST_INDEX``) also drives the enables of the handshake's hold-register gate and of
+       ``apb_prdata``'s gate. A copy of the changed registers' cones alone leaves the old enables, so a ``STATUS``
+       read after a ``CTRL`` write performs that write again and answers 0.
+     - high
+     - The roots are found by comparing every register's data pin and every clock-gate enable of the two syntheses
+       (``scripts/eco_cones.py``). Both enables are among the 44 roots.
+     - ``config``: ``STATUS`` read right after writes to ``CTRL``, ``GRAN_CORE`` and ``ERR_STATUS``, nothing performed
+       twice. Sign-off's ``equiv`` on the ECO database. ``make eco-roots-bad``.
+   * - E-2
+     - Reductions placed at the read data register would put about 150 um of wire (26 fF) on each of the 64
+       ``free_slot_q`` nets, which start the allocator's fit-check loop, at a block setup slack of +30.8 ps.
+     - high
+     - New cells go to the mean place of the pins that they connect, so the first reduction gates sit beside their
+       registers. Repair touches new cells only, and the loop is timed at the slow corner before and after routing.
+     - The allocator loop in ``flow/scripts/eco_timing.tcl`` on 1.2's and the ECO's databases (``runs/status-eco-1.rst``)
+   * - E-3
+     - A synthesis has no port buffers, so a copied APB cone would start on the port net and skip the input buffer and
+       the port-path hold cells.
+     - medium
+     - An input port leaf is the output of the port's input buffer. 1.2's port hold cells stand ahead of that buffer
+       and stay in every new path. Hold on new paths is judged at the fast corner alone.
+     - Sign-off's ``electrical`` check (a buffer at every port) and hold at FF on the ECO database
+   * - E-4
+     - A core reset alone between the ``CTRL`` write and the ``GRAN_CORE`` write returns ``CTRL`` to 0x1, a warp is
+       allocated and the write is refused. A ``STATUS`` read that meets the reset, or any read of 0x028 on a 1.2
+       part, answers 0 with ``apb_pslverr``.
+     - medium
+     - The specification gives the condition. The sequence checks ``ID``, counts only responses without
+       ``apb_pslverr`` and restarts on any error.
+     - ``reset_core``: a core reset between each pair of steps of the sequence, and ``STATUS`` reads across the reset
+   * - E-5
+     - 1.2's clock slew has 0.56 ps left at ``u_core_regs.comp_count_q[16]``, in the module that the ECO edits, so
+       about 0.3 fF of new coupling takes it.
+     - medium
+     - New cells are kept out of a box around the leaf, the TT clock slew at the leaf is checked on the ECO's own
+       extraction before the final database is written, and a faster flavor of the leaf's driver is the named remedy.
+     - ``flow/scripts/clock_leaf.tcl`` before (59.44 ps) and after the ECO, and sign-off's ``clocks`` check. ``make
+       leaf-check-bad``.
+   * - E-6
+     - A ``GRAN_CORE`` write accepted in the cycle of an allocation decision had no stated outcome. Read literally,
+       the write sets the free granules and the decision reserves from the old count, so granules are counted twice.
+     - medium
+     - The specification now says that the decisions of the write's cycle and the next allocate nothing, as the RTL
+       has done since 1.0 (the allocator's load hold-off), and that writes of ``CTRL``, ``CORE_MASK`` and
+       ``GRAN_WARP`` act from the second decision after them.
+     - ``config``: ``GRAN_CORE`` 16 with ``GRAN_WARP`` 8 gives core 0 exactly two warps. No bench run sweeps the
+       write across an allocation cycle yet.
+   * - E-7
+     - "Meets the core reset" had no cycle rule, and the resets section spoke of a request seen during the reset,
+       which a request performed in the first cycle after the reset also is.
+     - medium
+     - The specification defines it: an access performed in cycle k meets the reset when edge k-1 samples ``rst_n``
+       low. At the pins, an access wholly inside the reset answers with an error, one wholly outside is performed, and
+       either is allowed otherwise.
+     - ``reset_core``: 15 ``STATUS`` reads from 30 cycles before to 44 after a reset of minimum length
+   * - E-8
+     - The cones end on 1.2 nets that then gain a pin and are routed again (``any_reserved``, the 64
+       ``free_slot_q`` nets, the fit check's configuration registers) but stay dont_touch. A detour of one of them
+       could cost slack that the ECO cannot repair.
+     - medium
+     - The plan lists those nets. Each corner of the routed ECO database is timed again in a session of its own
+       against 1.2's, and sign-off judges every path. A smaller copy that keeps those nets was not built.
+     - ``flow/scripts/eco_timing.tcl`` at SS and FF on both databases (``runs/status-eco-1.rst``), sign-off's
+       ``slack``
+   * - E-9
+     - The held-wire reroute had no fallback when the router needs a held track, and the router's box check has not
+       been shown to find signoff-8's corner-spacing violations.
+     - low
+     - The reroute now runs up to three rounds, and each round also routes the held nets that the previous round's
+       violations name. The box check's recall is not calibrated.
+     - ``runs/status-eco-1.rst``: the rounds and the box check's count. Calibration open.
+   * - E-10
+     - The clock-leaf check ran on the ECO's extraction, not sign-off's, the remedy's gain was not measured, and only
+       one pin was checked.
+     - low
+     - ``clock_leaf.tcl`` on 1.2's database with its own extraction gives 59.44 ps, the figure of sign-off's
+       extraction, and it reports the worst pin of the whole leaf net. The remedy's gain is measured only if it is
+       needed.
+     - ``flow/scripts/clock_leaf.tcl`` on 1.2's and the ECO's databases, sign-off's ``clocks``
+   * - E-11
+     - The plan said new cones keep 1.2's port hold cells and also counted 30 hold cells for paths that skip them.
+     - low
+     - In the database the hold cells stand on the port net ahead of the input buffer (``hold10478`` ahead of
+       ``input271``), so new paths keep them. The estimate now counts hold cells for new paths of any kind.
+     - Hold through new cells at FF in both modes (``flow/scripts/status_eco_hold.tcl``)
+   * - E-12
+     - The setup budget did not add up (1,160 ps against 1,150), the distance was 136 to 160 um rather than 150, and
+       the held response into the copied ``pclk`` cones was left out.
+     - low
+     - The plan's figures were derived again and the crossing paths added.
+     - The ``STATUS`` path in sign-off's timing of the ECO database
+   * - E-13
+     - The definition of ``WAITING`` could be read as an OR of three conditions.
+     - low
+     - Reworded as three "whether or not" clauses.
+     - ``workload`` and every run's register check: ``STATUS`` reads 0 with allocation enabled and nothing waiting
+   * - E-14
+     - Three statements of when a ``GRAN_CORE`` write is accepted differed by one cycle.
+     - low
+     - One rule in "Status and granule changes", and the error list refers to it.
+     - ``release``: a ``GRAN_CORE`` write accepted while a reservation was held over the whole access fails the run
+   * - E-15
+     - Step 3 of the sequence read "until both respond", the sequence had no procedure for revision 0x01 parts, and
+       an access ended by an APB reset was not covered.
+     - low
+     - Step 3 asks for one pair of clean responses, a revision 0x01 procedure is given, and after an APB reset the
+       sequence restarts and reads ``GRAN_CORE`` back.
+     - Specification text. No bench run puts an APB reset inside the sequence.
+   * - E-16
+     - The APB-reset text of 1.2 puts the first access one edge late, calls an ``ID`` read that meets the reset
+       unanswered although it can be answered, and lets ``apb_prdata`` load without ``apb_pready`` in the reset.
+     - low
+     - Not changed in 1.3. The text predates this release and the bench's ``reset_apb`` run accepts the observed
+       timing within its window.
+     - ``reset_apb``: an ``ID`` read held across an APB reset at nine start points

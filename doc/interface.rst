@@ -495,12 +495,12 @@ request and acknowledge handshake, which takes about four ``pclk`` cycles. An er
 
 Unused bits read as zero and ignore writes. The counters are 32 bits and wrap. The following give ``apb_pslverr``:
 an address with bits 1:0 nonzero, an unmapped address, a write to a read-only register, a write to ``GRAN_WARP`` whose bits 7:0 are 0,
-a write to ``GRAN_CORE`` whose 32-bit value is above 256, a write to ``GRAN_CORE`` while any core holds a reservation, and any core-domain
-access that meets the core reset.
+a write to ``GRAN_CORE`` whose 32-bit value is above 256, a write to ``GRAN_CORE`` that the reservation rule below
+refuses, and any core-domain access that meets the core reset.
 
 A write to ``GRAN_CORE`` that is accepted sets every core's free granules to the new value. It is accepted only while
-no core holds a reservation, so no reserved granule is lost or counted twice. Writes of ``CTRL``, ``CORE_MASK`` and
-``GRAN_WARP`` act on the next allocation decisions. Bits written as 1 in ``ERR_STATUS`` are cleared. An error event in
+no core holds a reservation, so no reserved granule is lost or counted twice. A write of ``CTRL``, ``CORE_MASK`` or
+``GRAN_WARP`` performed in cycle n acts on the decisions from cycle n+2 on. Bits written as 1 in ``ERR_STATUS`` are cleared. An error event in
 the same cycle as its clear leaves the bit set.
 
 The register map has revision 0x02. Releases up to 1.2 have revision 0x01: they read ``ID`` as 0x50574C01 and answer
@@ -512,16 +512,17 @@ Status and granule changes
 A core-domain access is performed in one ``clk`` cycle, some cycles after it starts on APB. A ``STATUS`` read performed
 in cycle n returns what the allocation decision of cycle n sees. ``RESERVED[c]`` is 1 when core c holds a reservation
 made before cycle n that no release sampled before the edge that starts cycle n has freed. ``WAITING`` is 1 when a
-closed warp is offered to the decision of cycle n, whether or not its primitive's plane equations are written, that
-decision allocates it or ``CTRL`` allows allocation. A reservation made in cycle n, and a release sampled at the edge that starts cycle n, show from cycle n+1.
+closed warp is offered to the decision of cycle n, whether or not its plane equations are written, whether or not
+that decision allocates it, and whatever ``CTRL`` holds. A reservation made in cycle n, and a release sampled at the edge that starts cycle n, show from cycle n+1.
 
 A write to ``GRAN_CORE`` performed in cycle n is accepted when its value is at most 256, no core holds a reservation in
-cycle n-1 and no warp is allocated in cycle n-1. Software changes the granules per core with this sequence:
+cycle n-1 and no warp is allocated in cycle n-1. This is the reservation rule that the list of errors refers to. The
+decisions of cycles n and n+1 allocate no warp, and the decision of cycle n+2 sees the new free granules. Software changes the granules per core with this sequence:
 
 1. Read ``ID``. Use ``STATUS`` only if bits 7:0 are 0x02 or above.
 2. Write 0 to ``CTRL``. No decision after this write's response allocates a warp.
-3. Read ``STATUS`` and ``CTRL`` until both respond without ``apb_pslverr``, ``STATUS`` bits 3:0 are 0 and ``CTRL``
-   is 0. If ``CTRL`` reads 1, restart at step 2.
+3. Read ``STATUS`` and ``CTRL`` until, in one pair of responses without ``apb_pslverr``, ``STATUS`` bits 3:0 are 0 and
+   ``CTRL`` is 0. If ``CTRL`` reads 1, restart at step 2.
 4. Write ``GRAN_CORE``.
 5. Write 1 to ``CTRL``.
 
@@ -532,7 +533,11 @@ unless the core reset acts between the write of step 2 and the write of step 4. 
 answers 0x028 the same way, never passes step 3. The ``CTRL`` read of step 3 ends a poll that a core reset would
 otherwise keep waiting behind new reservations. A core reset after step 4 returns ``GRAN_CORE`` to 0x80 like every
 core-domain register, and the block gives no sign of it. Software learns of core resets from the partition's reset
-control and writes its configuration again.
+control and writes its configuration again. An access that ends without a response because of an APB reset may or
+may not have been performed, so after an APB reset the sequence restarts at step 2 and reads ``GRAN_CORE`` back.
+
+A part of revision 0x01 has no ``STATUS``. There software writes 0 to ``CTRL``, waits until its cores have released
+every warp that they hold, and writes ``GRAN_CORE`` until the write is accepted.
 
 Resets
 ------
@@ -559,7 +564,10 @@ leaves reset is started then and completes normally.
 Neither reset replays, invents or loses a completed access. The handshake is kept consistent as follows. On APB reset
 the request toggle is cleared, and a reset level crosses to the core one ``pclk`` before the clear and ends one
 ``pclk`` before accesses resume. While the core sees that level, or is in its own reset, its acknowledge copies the
-synchronized request and performs nothing. A request that the core sees during its own reset is answered with an error.
+synchronized request and performs nothing. A core-domain access performed in cycle k meets the core reset when edge
+k-1 samples ``rst_n`` low, and it is answered with ``apb_pslverr`` and ``apb_prdata`` 0. Seen at the pins, an access during
+which every ``clk`` edge from its start on APB to its response samples ``rst_n`` low gets that answer, one during
+which every edge samples it high is performed, and either answer is allowed otherwise.
 
 In ``test_mode`` the reset synchronizers are bypassed and the reset pins act directly, for scan.
 

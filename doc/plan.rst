@@ -286,8 +286,9 @@ the bench change are patches in ``eco/`` that ``make eco-src`` applies to a copy
 - **Cones.** The roots' fan-in cones in the patched synthesis hold 209 cells, up to 204 leaves: register outputs and
   input ports. Register names match between the syntheses and the database, gate and net names do not, so the cones
   are copied as new cells (``eco13_*``) and connect to the database's leaves by register name. An input port leaf
-  is the output of the port's input buffer, behind the hold cells that 1.2 put on the port net, so no copied cone
-  starts on a port net. Each root pin then leaves its 1.2 net, and every 1.2 gate left without a load is removed,
+  is the output of the port's input buffer (``inputN``), so no copied cone starts on a port net. Where 1.2's hold
+  repair put delay cells on an APB port, they stand on the port net ahead of that buffer (``hold10478`` ahead of
+  ``input271`` on ``apb_paddr[3]``), so the new cones keep them. Each root pin then leaves its 1.2 net, and every 1.2 gate left without a load is removed,
   back through its inputs. The comparison's cut gives 117 such gates.
 - **Placement.** Each new cell goes to the mean place of the pins that it connects (the driver of each input and the
   loads of its output), and the new cells settle over 60 rounds with every 1.2 pin fixed. The ``free_slot_q``
@@ -304,15 +305,24 @@ the bench change are patches in ``eco/`` that ``make eco-src`` applies to a copy
   since the router's count after a routed repair did not see signoff-8's corner-spacing violations. Fill follows.
 
 The new setup paths are the ``STATUS`` read, from ``free_slot_q`` in the allocator (x 172 to 191 um) to
-``rsp_rdata`` in the handshake (x 31 to 36 um), and the decode and ID paths on ``pclk``. For the read we budget
-60 ps of clock to output, 60 ps for the 16-input reduction, 200 ps for up to 150 um of buffered wire, 120 ps for the
-read multiplexer and 30 ps of setup, about 470 ps of the 1,160 ps that a 1.25 ns cycle leaves after 40 ps of
-uncertainty and 5% OCV. The ``pclk`` paths have half of a 10 ns period. The allocator's fit, choice and update loop
+``rsp_rdata`` in the handshake (x 31 to 36 um, so 136 to 160 um apart), the decode and ID paths on ``pclk``, and the
+held response (``rsp_rdata``, ``rsp_err``) into the copied ``apb_prdata`` and ``apb_pslverr`` cones, which cross to
+``pclk`` under the crossing's bounded delay. For the read we budget 60 ps of clock to output, 60 ps for the 16-input
+reduction, 220 ps for up to 160 um of buffered wire, 120 ps for the read multiplexer and 30 ps of setup, about 490 ps.
+A 1.25 ns cycle leaves 1,210 ps after 40 ps of uncertainty, and about 1,150 ps once the 5% OCV derate is taken from
+the data path. The ``pclk`` paths have half of a 10 ns period. The allocator's fit, choice and update loop
 gains only the gate inputs beside its registers, and is timed at the slow corner before routing against the same
 estimate on 1.2's database.
 
-We estimate 209 cells copied, 117 removed, up to 10 buffers on nets that cross the block and about 30 hold cells on
-port paths that now skip 1.2's hold cells, so about 250 cells added. The ECO's sign-off allows twice that.
+We estimate 209 cells copied, 117 removed, up to 10 buffers on nets that cross the block and up to 30 hold cells on
+new paths, so about 250 cells added. The ECO's sign-off allows twice that.
+
+The cones end on 1.2 nets that gain a pin, and those nets are routed again with the new ones: all 64 ``free_slot_q``
+nets, ``any_reserved``, the configuration registers that feed the fit check, bits 4:0 of the event counters and the
+handshake's held address and data. The ECO cannot resize or buffer them, so each corner is timed again on the routed
+ECO database in a session of its own (``flow/scripts/eco_timing.tcl``) against the same script on 1.2's database,
+and sign-off judges every path. A smaller copy, with cones cut at 1.2 nets proven equal to patched ones, would leave
+most of those nets alone. We did not build it.
 
 The clock leaf of ``u_core_regs.comp_count_q[16]`` sets 1.2's clock slew, 59.44 ps at TT against 60 ps
 (``flow/scripts/clock_leaf.tcl`` on signoff-11's database and extraction). Its net,

@@ -17,7 +17,8 @@ if {[info exists ::env(LEAF_SPEF)] && $::env(LEAF_SPEF) ne ""} {
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set spef [file join [file dirname $::env(LEAF_ODB)] clock_leaf.spef]
+    set work [expr {[info exists ::env(LEAF_WORK)] ? $::env(LEAF_WORK) : [file dirname $::env(LEAF_ODB)]}]
+    set spef [file join $work clock_leaf.spef]
     write_spef $spef
     read_spef $spef
 }

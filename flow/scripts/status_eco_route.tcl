@@ -15,29 +15,67 @@ foreach name [split [read $file] "\n"] {
 }
 close $file
 
-# GLOBAL ROUTE
-# The incremental global router routes the nets that change between its start and its end, so each changed net
-# gives up its wire and one pin is taken off and put back in that window.
-global_route -start_incremental
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# ROUTING ROUNDS
+# The incremental global router routes the nets that change between its start and its end, so each net to route
+# gives up its wire and one pin is taken off and put back in that window. The detailed router then routes them with
+# every other net held. Where it leaves violations against held wires, the held nets named in them are routed again
+# with the rest in the next round, up to three rounds.
+proc reroute {block nets round} {
+    global_route -start_incremental
+    dict for {name net} $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
     }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-        $iterm disconnect
-        $iterm connect $net
-    }
+    global_route -end_incremental
 }
-global_route -end_incremental
-puts "eco: [dict size $changed] nets to route again"
 
-# DETAILED ROUTE
+proc blocking_nets {report changed} {
+    set found [dict create]
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            continue
+        }
+        foreach source [split [string trim $sources] " "] {
+            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && ![dict exists $changed $name]} {
+                dict set found $name 1
+            }
+        }
+    }
+    close $file
+    return [dict keys $found]
+}
+
 set_thread_count $::env(ROUTE_CORES)
-eco_hold::hold $block $changed
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_status.rpt -verbose 1
-set route_misses [drt::detailed_route_num_drvs]
-eco_hold::release
+set to_route $changed
+for {set round 0} {$round < 3} {incr round} {
+    reroute $block $to_route $round
+    puts "eco: round $round routes [dict size $to_route] nets, [dict size $changed] in all"
+    eco_hold::hold $block $changed
+    set report $::env(REPORTS_DIR)/5_route_drc_status_$round.rpt
+    detailed_route -output_drc $report -droute_end_iter 15 -verbose 1
+    set route_misses [drt::detailed_route_num_drvs]
+    eco_hold::release
+    puts "eco: round $round leaves $route_misses violations"
+    if {!$route_misses} {
+        break
+    }
+    set to_route [dict create]
+    foreach name [blocking_nets $report $changed] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set to_route $name $net
+            dict set changed $name $net
+        }
+    }
+    puts "eco: [dict size $to_route] held nets in the violations join the routed nets"
+}
 if {$route_misses} {
     error "eco: the router left $route_misses violations on the changed nets"
 }
