@@ -397,3 +397,20 @@ beyond the kit's own, and gave a worst setup slack of +31.3 ps, as in sign-off. 
 block's pins under the full-cover obstruction, merging the GDS at the partition, and flat timing at FF. The block
 leaves +7.4 ps of hold slack at its worst endpoint (sign-off of ``signoff-4``, FF), which is all the room that flat
 timing at the partition has before an internal hold path misses.
+
+Release 1.3
+-----------
+
+Release 1.3 changes only logic inside the block: the ``STATUS`` register and the revision in ``ID`` (the interface
+specification, Status and granule changes). No port, pin, outline, macro or supply changes, and the ECO moves no cell
+of 1.2 and adds no register, so the clock tree and the scan chains are 1.2's. A partition that has read 1.2 takes
+these views again:
+
+- ``pwl_ss.lib`` and ``pwl_ff.lib`` (``views/1.3/``). The arcs of the APB ports change, because the decode and the
+  read data are new cells.
+- ``pwl.gds``, ``pwl.v``, ``pwl_ss.spef`` and ``pwl_ff.spef``, and the SDC of each mode, from ``make views`` on the
+  ECO's database (``VIEWS_RESULTS=build/flow/results/asap7/pwl/status``).
+
+``pwl.lef`` and ``pwl.pins`` stay 1.2's. The ECO's sign-off configuration (``signoff/pwl_eco.toml``) compares the
+views that it builds with ``views/pwl.lef`` and ``views/pwl.pins`` byte for byte. Software that must also run on
+1.2 parts reads ``ID`` first, since a 1.2 part answers 0x028 with ``apb_pslverr``.

@@ -10,7 +10,7 @@
  
    localparam int KIND_HEADER = 0;
    localparam int KIND_COMPONENT = 1;
-@@ -532,6 +533,118 @@
+@@ -532,6 +533,147 @@
    int last_desc_slot = -1;
    int last_desc_gran = -1;
  
@@ -18,14 +18,17 @@
 +  // STATUS as far as the bench knows it. RESERVED[c] is 1 while core c holds a descriptor
 +  // that it accepted and has not released. A warp is allocated some cycles before its
 +  // descriptor appears, so RESERVED[c] of a core that holds no descriptor is known to be 0
-+  // only when no allocated warp can still wait for launch: every closed warp has launched,
-+  // or allocation is off and the bus has been quiet. WAITING is 0 when every closed warp has
++  // only when no allocated warp can still wait for launch on it: every closed warp has
++  // launched, allocation is off and the bus has been quiet, or CORE_MASK has left core c out
++  // since the oldest warp not launched was closed. WAITING is 0 when every closed warp has
 +  // launched. It is 1 when allocation is off, the bus has been quiet, and the oldest closed
-+  // warp not launched was closed and set up SETTLE_EDGES ago. The bench cannot know WAITING
-+  // while allocation is on and a closed warp has not launched, as it does not see the cycle of
-+  // the decision, nor while setup may still be writing the oldest warp's plane equations; and
-+  // it cannot know RESERVED[c] of a core without a descriptor while an allocated warp may
-+  // still wait for launch. Such a bit is left open, and either value is allowed.
++  // warp not launched was closed and set up SETTLE_EDGES ago. With allocation on, WAITING is
++  // also 1 when more warps wait for launch than the free slots of the cores that may have
++  // taken them, as then some closed warp is not allocated yet. Otherwise the bench cannot
++  // know WAITING, as it does not see the cycle of the decision, nor while setup may still be
++  // writing the warp's plane equations; and it cannot know RESERVED[c] of a core without a
++  // descriptor while an allocated warp may still wait for launch on it. Such a bit is left
++  // open, and either value is allowed.
 +  // The specification bounds neither setup's write latency nor launch's latency when idle.
 +  // SETTLE_EDGES covers setup's two waiting beats at four cycles each and its pipeline.
 +  // QUIET_EDGES covers the seven cycles from decision to descriptor and the eight per warp
@@ -69,35 +72,61 @@
 +    return enable_last_on() <= cycle - QUIET_EDGES && quiet_from <= cycle - QUIET_EDGES;
 +  endfunction
 +
-+  function automatic bit oldest_offered();
-+    int w;
++  // the warp at a closing position closed and set up SETTLE_EDGES ago
++  function automatic bit position_settled(int position);
 +    int p;
-+    if (!allocation_quiet() || oldest_wait >= dut_closed) return 1'b0;
-+    w = order_warp[oldest_wait];
-+    p = warp_prim[w];
-+    if (close_edge[oldest_wait] > cycle - SETTLE_EDGES) return 1'b0;
++    if (position >= dut_closed) return 1'b0;
++    p = warp_prim[order_warp[position]];
++    if (close_edge[position] > cycle - SETTLE_EDGES) return 1'b0;
 +    if (prim_open_end[p] || prim_setup_edge[p] < 0 || prim_setup_edge[p] > cycle - SETTLE_EDGES) return 1'b0;
 +    // no older primitive holds its table slot or its ring entries, so setup has written them
 +    return p - oldest_live < 64 && prim_base[p] + prim_ncomp[p] - prim_base[oldest_live] <= 1024;
 +  endfunction
 +
++  function automatic bit oldest_offered();
++    if (!allocation_quiet() || oldest_wait >= dut_closed) return 1'b0;
++    return position_settled(oldest_wait);
++  endfunction
++
++  // Cores that may hold a warp allocated and not launched, and a bound on the number of such
++  // warps. Allocation follows closing order, so every such warp closed no earlier than the
++  // oldest warp not launched, and its core was in CORE_MASK at some time since. It takes a
++  // slot that no descriptor held by the core occupies.
++  function automatic void unlaunched_room(output logic [3:0] cores, output int room);
++    cores = '0;
++    room = 0;
++    if (oldest_wait >= dut_closed) return;
++    for (int c = 0; c < 4; c++) begin
++      if (!hist_allows(1, c, close_edge[oldest_wait])) continue;
++      cores[c] = 1'b1;
++      room += 16 - $countones(held_slots[c]);
++    end
++  endfunction
++
 +  function automatic void status_now(output logic [4:0] known, output logic [4:0] value);
 +    bit settled;
++    logic [3:0] cores;
++    int room;
 +    known = '0;
 +    value = '0;
 +    if (!rst_n || core_in_reset) return;
 +    settled = dut_closed == warps_launched || allocation_quiet();
++    unlaunched_room(cores, room);
 +    for (int c = 0; c < 4; c++) begin
 +      if (held_slots[c] != '0) begin
 +        known[c] = 1'b1;
 +        value[c] = 1'b1;
-+      end else if (settled) begin
++      end else if (settled || !cores[c]) begin
 +        known[c] = 1'b1;
 +      end
 +    end
 +    if (dut_closed == warps_launched) begin
 +      known[4] = 1'b1;
 +    end else if (oldest_offered()) begin
++      known[4] = 1'b1;
++      value[4] = 1'b1;
++    end else if (dut_closed - warps_launched > room && position_settled(warps_launched + room)) begin
++      // the oldest warp not allocated is at this closing position or an older one
 +      known[4] = 1'b1;
 +      value[4] = 1'b1;
 +    end
@@ -129,7 +158,7 @@
    initial begin
      for (int c = 0; c < 4; c++) begin
        lch_beat[c] = 0;
-@@ -563,6 +676,7 @@
+@@ -563,6 +705,7 @@
        relq_count[c] = 0;
      end
      for (int k = 0; k < 3; k++) hist_count[k] = 0;
@@ -137,7 +166,7 @@
      for (int t = 0; t < 64; t++) begin
        tile_tickets[t] = 0;
        tile_head[t] = 0;
-@@ -594,6 +708,7 @@
+@@ -594,6 +737,7 @@
      warp_ticket[w] = tile_tickets[warp_tile[w]] % 64;
      tile_tickets[warp_tile[w]]++;
      warp_order[w] = warps_closed++;
@@ -145,7 +174,7 @@
      begin
        int t;
        t = warp_tile[w];
-@@ -643,6 +758,7 @@
+@@ -643,6 +787,7 @@
      ras_q_prim.push_back(p);
      ras_q_warp.push_back(w);
      ras_q_eop.push_back(eop);
@@ -153,7 +182,7 @@
    endfunction
  
    function automatic int pick_source(int ncomp);
-@@ -680,6 +796,8 @@
+@@ -680,6 +825,8 @@
      prim_comps_done[p] = 0;
      prim_header_done[p] = 1'b0;
      prim_eop_done[p] = 1'b0;
@@ -162,7 +191,7 @@
      ring_head += ncomp;
  
      coef = file_prim[fp];
-@@ -735,6 +853,7 @@
+@@ -735,6 +882,7 @@
      ras_q_prim.delete();
      ras_q_warp.delete();
      ras_q_eop.delete();
@@ -170,7 +199,7 @@
      stp_q.delete();
      stp_q_prim.delete();
      stp_q_kind.delete();
-@@ -753,6 +872,8 @@
+@@ -753,6 +901,8 @@
      warps_closed = 0;
      warps_launched = 0;
      warps_released = 0;
@@ -179,7 +208,7 @@
      for (int c = 0; c < 4; c++) begin
        lch_beat[c] = 0;
        lch_warp[c] = -1;
-@@ -1092,6 +1213,7 @@
+@@ -1092,6 +1242,7 @@
      if (!rst_n) begin
        if (!core_in_reset) begin
          core_in_reset = 1'b1;
@@ -187,7 +216,7 @@
          epoch_reset();
        end
      end else begin
-@@ -1113,6 +1235,8 @@
+@@ -1113,6 +1264,8 @@
              warp_last_quad[w] = cycle;
            end
            if (ras_q_eop[0]) prim_eop_done[p] = 1'b1;
@@ -196,7 +225,7 @@
            void'(ras_q.pop_front());
            void'(ras_q_prim.pop_front());
            void'(ras_q_warp.pop_front());
-@@ -1138,6 +1262,7 @@
+@@ -1138,6 +1291,7 @@
            case (stp_q_kind[0])
              KIND_HEADER: begin
                prim_header_done[p] = 1'b1;
@@ -204,7 +233,7 @@
                header_count++;
                if (p - oldest_live >= 64 + STP_BUFFER)
                  fail($sformatf("header of primitive %0d accepted while primitive %0d still holds its table slot (header %0d, components %0d of %0d, packed %0d, warps released %0d of %0d)",
-@@ -1150,6 +1275,7 @@
+@@ -1150,6 +1304,7 @@
                if (oldest_live <= p && g - prim_base[oldest_live] >= 1024 + STP_BUFFER)
                  fail($sformatf("component %0d of primitive %0d accepted with the ring full from primitive %0d", index, p, oldest_live));
                prim_comps_done[p]++;
@@ -212,7 +241,7 @@
                comp_count++;
                ring_value[g % 1024] = pe_value[prim_pe_first[p] + index];
                ring_known[g % 1024] = 1'b1;
-@@ -1274,7 +1400,10 @@
+@@ -1274,7 +1429,10 @@
        end
  
        update_oldest();
@@ -223,7 +252,7 @@
    end
  
    // APB MASTER
-@@ -1294,6 +1423,12 @@
+@@ -1294,6 +1452,12 @@
    logic [31:0] cmd_rdata = '0;
    bit          cmd_err = 1'b0;
    bit          cmd_done = 1'b0;
@@ -236,7 +265,7 @@
  
    task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                              input bit start_now, input bit keep_select,
-@@ -1317,31 +1452,43 @@
+@@ -1317,31 +1481,43 @@
        cmd_done = 1'b0;
        cmd_err = 1'b0;
        cmd_rdata = '0;
@@ -283,7 +312,7 @@
              waits++;
              if (waits > 64) begin
                fail($sformatf("APB access to %h gets no apb_pready", cmd_addr));
-@@ -1349,6 +1496,7 @@
+@@ -1349,6 +1525,7 @@
              end
            end
          end
@@ -291,7 +320,7 @@
          apb_waits = waits;
          #(pq_ns);
          if (!(cmd_done && cmd_keep_select)) begin
-@@ -1396,16 +1544,38 @@
+@@ -1396,16 +1573,38 @@
      endcase
    endfunction
  
@@ -331,7 +360,7 @@
      if (!done) begin
        fail($sformatf("APB write of %h to %h did not complete", data, addr));
        return;
-@@ -1430,8 +1600,58 @@
+@@ -1430,8 +1629,58 @@
      else if (value !== want) fail($sformatf("register %h reads %h, expected %h", addr, value, want));
    endtask
  
@@ -390,7 +419,61 @@
      reg_expect(ADDR_CTRL, reg_ctrl);
      reg_expect(ADDR_CORE_MASK, reg_mask);
      reg_expect(ADDR_GRAN_WARP, reg_gran_warp);
-@@ -2358,6 +2578,147 @@
+@@ -2150,6 +2399,53 @@
+     svc_drain(8000);
+     svc_check_registers(1'b1);
+     svc_clear_errors();
++
++    release_upper_slots();
++    svc_check_registers(1'b1);
++  endtask
++
++  // UPPER WARP SLOTS
++  // Core 0 takes a warp in each of its 16 slots and gives back slots 0 to 7 first, so that
++  // RESERVED[0] rests on the upper slots alone. The others follow one at a time, slot 15 last.
++  task automatic release_upper_slots();
++    int p;
++    bit ok;
++    longint launches_before;
++
++    stall_pct = 0;
++    svc_reg_write(ADDR_GRAN_WARP, 32'd8, 0);
++    svc_reg_write(ADDR_CORE_MASK, 32'h1, 0);
++    rel_freeze = 1'b1;
++    launches_before = desc_count;
++    for (int k = 0; k < 16; k++) begin
++      make_prim(0, -1, 0, p);
++      svc_add_quad(p, 30 + k, 1'b1, 1'b1);
++    end
++    wait_descriptors(launches_before + 16, 1000, ok);
++    if (!ok) fail($sformatf("core 0 took %0d of 16 warps", desc_count - launches_before));
++    for (int w = 0; w < 100 && relq_count[0] < 16; w++) cycles(1);
++    if (held_slots[0] != 16'hFFFF || relq_count[0] != 16)
++      fail($sformatf("core 0 holds slots %h with %0d releases pending, expected every slot", held_slots[0], relq_count[0]));
++    status_expect(5'h01, 1'b0, "STATUS with core 0 holding all 16 slots");
++
++    for (int s = 0; s < 8; s++) begin
++      cycles(1);
++      direct_slot[0] = s;
++    end
++    cycles(4);
++    status_expect(5'h01, 1'b0, "STATUS with core 0 holding slots 8 to 15");
++
++    for (int s = 8; s < 16; s++) begin
++      direct_slot[0] = s;
++      cycles(4);
++      if (s < 14) status_expect(5'h01, 1'b0, $sformatf("STATUS with core 0 holding slots %0d to 15", s + 1));
++      else if (s == 14) status_expect(5'h01, 1'b0, "STATUS with core 0 holding slot 15 alone");
++      else status_expect(5'h00, 1'b0, "STATUS with core 0 holding no slot");
++    end
++    if (held_slots[0] != '0) fail($sformatf("core 0 still holds slots %h", held_slots[0]));
++    rel_freeze = 1'b0;
++    svc_reg_write(ADDR_CORE_MASK, 32'hF, 0);
++    svc_drain(4000);
+   endtask
+ 
+   // TEST: TILE ORDER UNDER CORE STALLS
+@@ -2358,6 +2654,147 @@
      svc_check_registers(1'b1);
    endtask
  
@@ -538,7 +621,7 @@
    // TEST: CORE RESET IN MID-TRAFFIC
    // The reset pins fall a given number of clk cycles (core reset alone) or pclk
    // cycles (with the APB reset) after the write's setup phase is driven. A negative
-@@ -2488,11 +2849,112 @@
+@@ -2488,11 +2925,112 @@
        cycles(urange(60, 160));
      end
  
@@ -651,7 +734,7 @@
    // TEST: APB RESET ALONE
    task automatic test_reset_apb();
      logic [31:0] rdata;
-@@ -2504,6 +2966,7 @@
+@@ -2504,6 +3042,7 @@
      bit done;
      bit read_err;
      longint launches_before;
@@ -659,7 +742,7 @@
  
      power_up(40, 10);
      set_fast();
-@@ -2556,6 +3019,11 @@
+@@ -2556,6 +3095,11 @@
        end
      end
  
@@ -671,7 +754,7 @@
      // a fresh write after the resets is performed once
      svc_reg_write(ADDR_GRAN_WARP, 32'd16, 0);
      svc_reg_expect(ADDR_GRAN_WARP, 32'd16);
-@@ -2564,6 +3032,54 @@
+@@ -2564,6 +3108,54 @@
      svc_check_registers(1'b1);
    endtask
  
@@ -726,7 +809,7 @@
    // TEST: BOTH RESETS TOGETHER FROM A RANDOM START
    task automatic test_reset_both();
      power_up(32, 8);
-@@ -2642,15 +3158,32 @@
+@@ -2642,15 +3234,32 @@
      svc_reg_expect(ADDR_ERR_STATUS, 32'h0);
  
      // error responses write nothing
@@ -761,13 +844,14 @@
      svc_check_registers(1'b1);
  
      // no core fits with GRAN_CORE at 0
-@@ -2684,6 +3217,241 @@
+@@ -2684,6 +3293,321 @@
      for (int i = 0; i < 30; i++) svc_random_prim();
      svc_drain(12000);
      svc_check_registers(1'b1);
 +
 +    config_status();
 +    config_gran();
++    config_waiting();
 +    svc_check_registers(1'b1);
 +  endtask
 +
@@ -992,7 +1076,7 @@
 +    if (!ok) fail("two warps did not launch on core 0 with GRAN_CORE 16");
 +    cycles(300);
 +    if (desc_count != launches_before + 2) fail("a third warp launched on core 0 with GRAN_CORE 16 and GRAN_WARP 8");
-+    // allocation is on, so the bench cannot know WAITING or the other cores' RESERVED here
++    // allocation is on and core 0 has free slots, so the bench cannot know WAITING here
 +    status_expect(-1, 1'b0, "STATUS with core 0 full and a warp waiting");
 +    if (st_stable[0] != 1'b1 || st_value[0] != 1'b1) fail("the bench did not judge RESERVED[0] as 1 with core 0 full");
 +    rel_freeze = 1'b0;
@@ -1000,10 +1084,89 @@
 +    if (!ok) fail("the third warp did not launch after core 0's releases");
 +    svc_reg_write(ADDR_CORE_MASK, 32'hF, 0);
 +    svc_drain(4000);
++  endtask
++
++  // WAITING AS A WARP IS ALLOCATED
++  // Core 0 holds all 16 slots and two closed warps wait behind it. One release lets the older
++  // of them be allocated, each time a clk cycle later into a STATUS read, so that for some
++  // distance the allocation falls in the cycle that performs the read. The younger warp still
++  // waits, so every read must show WAITING.
++  localparam int WAIT_SWEEP = 32;
++
++  task automatic config_waiting();
++    int p;
++    bit ok;
++    int slot;
++    int in_window;
++    longint launches_before;
++    longint window_from;
++    longint window_to;
++    longint release_edge;
++
++    stall_pct = 0;
++    idle_stall_permille = 0;
++    svc_reg_write(ADDR_GRAN_CORE, 32'h80, 0);
++    svc_reg_write(ADDR_GRAN_WARP, 32'd8, 0);
++    svc_reg_write(ADDR_CORE_MASK, 32'h1, 0);
++    rel_freeze = 1'b1;
++    launches_before = desc_count;
++    for (int k = 0; k < 18; k++) begin
++      make_prim(0, -1, 0, p);
++      svc_add_quad(p, k % 8, 1'b1, 1'b1);
++    end
++    wait_descriptors(launches_before + 16, 1000, ok);
++    cycles(SETTLE_EDGES + 16);
++    if (!ok || desc_count != launches_before + 16 || held_slots[0] != 16'hFFFF)
++      fail($sformatf("core 0 took %0d warps into slots %h, expected 16 into every slot", desc_count - launches_before, held_slots[0]));
++    status_expect(5'h11, 1'b0, "STATUS with core 0 full and two warps waiting");
++
++    in_window = 0;
++    for (int k = 0; k < WAIT_SWEEP; k++) begin
++      slot = k % 16;
++      launches_before = desc_count;
++      window_from = -1;
++      window_to = -1;
++      release_edge = -1;
++      fork
++        status_expect(5'h11, 1'b0, $sformatf("STATUS with the release sampled %0d clk edges into the read", k + 1));
++        begin
++          wait (st_window);
++          window_from = cycle;
++          wait (!st_window);
++          window_to = cycle;
++        end
++        begin
++          wait (st_window);
++          repeat (k) @(posedge clk);
++          direct_slot[0] = slot;
++          @(posedge clk);
++          #(period_ns * 0.25);
++          release_edge = cycle;
++        end
++      join
++      if (release_edge > window_from && release_edge < window_to) in_window++;
++
++      wait_descriptors(launches_before + 1, 400, ok);
++      if (!ok || last_desc_core != 0 || last_desc_slot != slot)
++        fail($sformatf("after the release of slot %0d the older waiting warp went to core %0d slot %0d", slot, last_desc_core, last_desc_slot));
++      for (int w = 0; w < 100 && relq_count[0] < 16; w++) cycles(1);
++
++      // a new warp keeps two waiting
++      make_prim(0, -1, 0, p);
++      svc_add_quad(p, k % 8, 1'b1, 1'b1);
++      cycles(SETTLE_EDGES + 16);
++      if (desc_count != launches_before + 1) fail("a second warp was allocated after one release on a full core 0");
++    end
++    note($sformatf("WAITING around an allocation: %0d of %0d releases sampled inside their STATUS read", in_window, WAIT_SWEEP));
++    if (in_window < WAIT_SWEEP / 2) fail($sformatf("only %0d of %0d releases were sampled inside their STATUS read", in_window, WAIT_SWEEP));
++
++    rel_freeze = 1'b0;
++    svc_reg_write(ADDR_CORE_MASK, 32'hF, 0);
++    svc_drain(4000);
    endtask
  
    // MAIN
-@@ -2694,6 +3462,10 @@
+@@ -2694,6 +3618,10 @@
      if (export_checks == 0) fail("the export bus checker made no check");
      if (port_checks == 0) fail("the port checker made no check");
      if (setup_checks == 0) fail("the setup lane checker made no check");
