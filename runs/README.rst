@@ -343,3 +343,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - SIGNOFF PASS, 29 checks and every script; views and ``runs/signoff.csv`` unchanged
      - 8,946 um2 signed, die 29,276
+   * - `signoff-13 <signoff-13.rst>`_, release 1.2, ``make signoff`` from an empty build at edf508d
+     - synthesis to the end, exit 0 after 165 min
+     - +30.8
+     - 0.0
+     - +6.7
+     - 0
+     - SIGNOFF PASS, 29 checks and every script; views and ``runs/signoff.csv`` unchanged
+     - 8,946 um2 signed, die 29,276
