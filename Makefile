@@ -65,7 +65,7 @@ signoff: final
 	test -s $(PRE_ECO_OUT)/parasitics/SS.spef && test -s $(PRE_ECO_OUT)/parasitics/FF.spef
 	$(MAKE) eco ECO_SPEF_DIR=$(abspath $(PRE_ECO_OUT))/parasitics
 	$(MAKE) views
-	status=0; $(MAKE) signoff-check || status=1; $(MAKE) signoff-eco || status=1; exit $$status
+	status=0; $(MAKE) -k -j2 signoff-check status-eco || status=1; $(MAKE) signoff-eco || status=1; exit $$status
 
 # The sign-off run on the signed database and the project's scripts, the last step of make signoff
 .PHONY: signoff-check
@@ -382,6 +382,8 @@ eco-patch: eco-synth
 
 # The ECO on 1.2's signed database, in the status variant: the edit and setup repair at the slow corner alone, hold
 # repair at the fast corner alone, then the reroute of the changed nets with every other net held, and fill.
+# eco/shifted_cells.txt lists the new cells that start 3 um above their mean place, as the route session wrote them
+# in runs/status-eco-1.rst.
 STATUS_RESULTS := $(WORK)/results/asap7/pwl/status
 STATUS_ODB := $(STATUS_RESULTS)/6_final.odb
 
@@ -391,7 +393,11 @@ status-eco: eco-patch
 	cp $(RESULTS)/6_final.sdc $(STATUS_RESULTS)/6_0_routed.sdc
 	rm -f $(STATUS_RESULTS)/eco_changed_nets.txt
 	$(ORFS) FLOW_VARIANT=status CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_edit.tcl \
-		RUN_LOG_NAME_STEM=6_0_1_status_edit ECO_PATCH=$(ECO_PATCH)
+		RUN_LOG_NAME_STEM=6_0_1_status_edit ECO_PATCH=$(ECO_PATCH) ECO_SHIFT=$(CURDIR)/eco/shifted_cells.txt
+	$(PYTHON) -c 'import sys, tomllib; listed = set(tomllib.load(open("signoff/pwl_eco.toml", "rb"))["frozen"]["except"]); \
+		removed = {line.split()[0] for line in open(sys.argv[1]) if line.strip()}; \
+		sys.exit(0 if listed == removed else "removed cells differ from frozen.except: %s" % sorted(listed ^ removed))' \
+		$(STATUS_RESULTS)/eco_removed.txt
 	$(ORFS) FLOW_VARIANT=status CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_2_status_hold
 	$(ORFS) FLOW_VARIANT=status run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_route.tcl \
@@ -417,11 +423,12 @@ eco-mutants: eco-src
 		--config $(CURDIR)/signoff/pwl.toml --work $(abspath $(ECO_WORK))/mutants $(ECO_MUTANT_ARGS)
 
 # RELEASE 1.3 SIGN-OFF
-# The ECO's database gets its own views, sign-off run and the same project scripts as 1.2's.
+# The ECO's database (make status-eco, which make signoff runs beside 1.2's sign-off run) gets its own views, sign-off
+# run and the same project scripts as 1.2's.
 STATUS_VIEWS := build/views-1.3
 
 .PHONY: signoff-eco signoff-check-eco
-signoff-eco: status-eco
+signoff-eco:
 	$(MAKE) views VIEWS_RESULTS=$(STATUS_RESULTS) VIEWS_DIR=$(STATUS_VIEWS)
 	$(MAKE) signoff-check-eco
 
@@ -432,8 +439,9 @@ signoff-check-eco:
 		|| failed="$$failed read-in"; \
 	$(CHECK_SLICES) SLICE_ODB=$(STATUS_ODB) RUN_LOG_NAME_STEM=6_check_slices_status || failed="$$failed slices"; \
 	$(DESIGN_FIGURES) FIGURES_ODB=$(STATUS_ODB) RUN_LOG_NAME_STEM=6_design_figures_status || failed="$$failed figures"; \
-	$(MAKE) scan-sim SCAN_ODB=$(STATUS_ODB) || failed="$$failed scan-sim"; \
-	$(MAKE) four-state SCAN_ODB=$(STATUS_ODB) || failed="$$failed four-state"; \
+	$(PYTHON) scripts/scan_shift.py --odb $(STATUS_ODB) --work build/scan-1.3/shift --jobs $(NUM_CORES) \
+		|| failed="$$failed scan-sim"; \
+	$(PYTHON) scripts/four_state.py --odb $(STATUS_ODB) --work build/scan-1.3/four_state || failed="$$failed four-state"; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi; \
 	echo "make signoff-eco: the ECO's sign-off run and every script passed"
 
@@ -465,3 +473,15 @@ leaf-check-bad:
 		LEAF_WORK=$(abspath $(ECO_WORK)) \
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit flow/scripts/clock_leaf.tcl > $(ECO_WORK)/leaf_bad.log 2>&1)
 	grep "^clock_leaf: over the limit" $(ECO_WORK)/leaf_bad.log
+
+# Timing of 1.2's signed database and the ECO's, each corner in a session of its own on the flow's extraction: the
+# worst slack, the allocator's loop at SS and the paths through new cells. The lines start with eco_timing.
+.PHONY: eco-timing
+eco-timing:
+	for corner in slow fast; do \
+		$(ORFS) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl \
+			RUN_LOG_NAME_STEM=eco_timing_$$corner TIMING_ODB=6_final.odb TIMING_TAG=1.2_$$corner || exit 1; \
+		$(ORFS) FLOW_VARIANT=status CORNERS=$$corner run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_timing.tcl \
+			RUN_LOG_NAME_STEM=eco_timing_$$corner TIMING_ODB=6_final.odb TIMING_TAG=1.3_$$corner || exit 1; \
+	done
+	grep -h "^eco_timing" $(WORK)/logs/asap7/pwl/eco/eco_timing_*.log $(WORK)/logs/asap7/pwl/status/eco_timing_*.log

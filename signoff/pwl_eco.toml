@@ -13,6 +13,22 @@ gds = "build/flow/results/asap7/pwl/status/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/pwl/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The 117 gates of 1.2's cones of the patch's roots that the ECO removes once they have no load: 110 synthesized
+# gates and 7 placement buffers. make status-eco compares this list with the cells that it removed.
+except = [
+    "_49215_", "_49216_", "_49217_", "_49218_", "_49219_", "_49225_", "_49229_", "_49230_", "_49231_", "_49233_",
+    "_49234_", "_51216_", "_51218_", "_51219_", "_51220_", "_51221_", "_51222_", "_51223_", "_51224_", "_51225_",
+    "_51226_", "_51227_", "_51258_", "_75088_", "_75089_", "_75090_", "_75091_", "_75092_", "_75093_", "_75094_",
+    "_75095_", "_75096_", "_75097_", "_75098_", "_75099_", "_75100_", "_75101_", "_75102_", "_75103_", "_75104_",
+    "_75105_", "_75106_", "_75107_", "_75108_", "_75109_", "_75110_", "_75111_", "_75112_", "_75113_", "_75114_",
+    "_75115_", "_75116_", "_75117_", "_75118_", "_75119_", "_75120_", "_75121_", "_75122_", "_75123_", "_75124_",
+    "_75125_", "_75126_", "_75127_", "_75128_", "_75129_", "_75130_", "_75131_", "_75132_", "_75134_", "_75135_",
+    "_75136_", "_75137_", "_75138_", "_80771_", "_80772_", "_80773_", "_80774_", "_80775_", "_80776_", "_80777_",
+    "_80778_", "_80779_", "_80781_", "_80782_", "_80783_", "_80784_", "_80785_", "_80786_", "_80787_", "_80788_",
+    "_80789_", "_80790_", "_88426_", "_88427_", "_88428_", "_89708_", "_89709_", "_89710_", "_89711_", "_89712_",
+    "_89790_", "_89791_", "_89792_", "_89869_", "_89870_", "_90432_", "_90433_", "_90434_", "_90435_", "_90436_",
+    "place6833", "place6882", "place6920", "place6921", "place6922", "place6923", "place7194"
+]
 reason = "a functional ECO on release 1.2's signed database adds cells and moves none"
 
 # GOALS

@@ -23,6 +23,14 @@ puts [format "eco_timing %s: worst %s slack %.1f ps" $::env(TIMING_TAG) [expr {$
 if {$kind eq "max"} {
     puts [format "eco_timing %s: allocator loop %.1f ps" $::env(TIMING_TAG) [status_eco::allocator_loop]]
 }
+set status_paths [find_timing_paths -path_delay $kind -from [get_cells u_allocator.free_slot_q*] \
+                      -to [get_cells u_cdc_handshake.rsp_rdata*] -group_path_count 1]
+if {[llength $status_paths]} {
+    puts [format "eco_timing %s: STATUS read from free_slot_q %.1f ps" $::env(TIMING_TAG) \
+              [sta::time_sta_ui [[lindex $status_paths 0] slack]]]
+    report_checks -path_delay $kind -from [get_cells u_allocator.free_slot_q*] -to [get_cells u_cdc_handshake.rsp_rdata*] \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
 set new_cells [get_cells -quiet eco13_*]
 if {[llength $new_cells]} {
     set paths [find_timing_paths -path_delay $kind -through [get_pins -of_objects $new_cells] -group_path_count 1]

@@ -231,7 +231,7 @@ namespace eval status_eco {
 
     # Detailed placement of the new cells alone: every start cell is locked around it and then given back its
     # status. A start cell that moved, or a new cell inside the keep-out box, stops the ECO.
-    proc legalize {block start_insts keep_out} {
+    proc legalize {block start_insts keep_out {boxes {}}} {
         set saved [dict create]
         foreach inst [$block getInsts] {
             if {[dict exists $start_insts [$inst getName]]} {
@@ -241,10 +241,18 @@ namespace eval status_eco {
                 }
             }
         }
-        lassign $keep_out x1 y1 x2 y2
-        set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+        set blockages {}
+        foreach box [concat [list $keep_out] $boxes] {
+            lassign $box x1 y1 x2 y2
+            lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+        }
+        # A new cell abutting 1.2 cells left its pin with no clean access among held wires (two M2 shorts in a
+        # first trial), so new cells keep one free site on each side.
+        set_placement_padding -instances [get_cells eco13_*] -left 1 -right 1
         detailed_placement
-        odb::dbBlockage_destroy $blockage
+        foreach blockage $blockages {
+            odb::dbBlockage_destroy $blockage
+        }
         dict for {name item} $saved {
             lassign $item inst status location
             if {[$inst getLocation] ne $location} {
@@ -252,6 +260,7 @@ namespace eval status_eco {
             }
             $inst setPlacementStatus $status
         }
+        lassign $keep_out x1 y1 x2 y2
         foreach inst [$block getInsts] {
             if {[dict exists $start_insts [$inst getName]]} {
                 continue
@@ -303,16 +312,19 @@ namespace eval status_eco {
         }
     }
 
-    # Nets to route again: new nets, and start nets that gained or lost a pin
-    proc write_changed {block start_nets touched path} {
+    # Nets to route again: new nets, and start nets that gained a pin. A start net that only lost a pin keeps its
+    # wire, and the branch to the removed pin stays as a stub of the same net. A first reroute of such nets left
+    # violations at 1.2 pins that no round could clear. A stub that a new cell meets is named in the router's
+    # violations and routed again in the next round.
+    proc write_changed {block start_nets gained path} {
         set names [dict create]
         foreach net [$block getNets] {
             if {[$net getSigType] in {POWER GROUND}} {
                 continue
             }
             set name [$net getName]
-            if {![dict exists $start_nets $name] || [dict get $start_nets $name] != [llength [$net getITerms]]
-                || [dict exists $touched $name]} {
+            if {![dict exists $start_nets $name] || [dict get $start_nets $name] < [llength [$net getITerms]]
+                || [dict exists $gained $name]} {
                 dict set names $name 1
             }
         }

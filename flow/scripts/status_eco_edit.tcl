@@ -39,6 +39,7 @@ close $patch
 set new_cells [dict create]
 set new_nets [dict create]
 set touched [dict create]   ;# start nets that gain or lose a pin
+set gained [dict create]    ;# start nets that gain a pin
 set roots {}
 set cells_made 0
 foreach line $lines {
@@ -65,6 +66,7 @@ foreach line $lines {
                 set net [status_eco::leaf_net $block $registers $ref]
                 $iterm connect $net
                 dict set touched [$net getName] $net
+                dict set gained [$net getName] $net
             } else {
                 error "eco: constant $ref at $name/$pin, which the script does not tie"
             }
@@ -90,6 +92,7 @@ foreach root $roots {
         set net [status_eco::leaf_net $block $registers $ref]
         $iterm connect $net
         dict set touched [$net getName] $net
+        dict set gained [$net getName] $net
     } else {
         error "eco: constant root $point"
     }
@@ -116,6 +119,21 @@ close $removed_file
 # 1.2's clock slew.
 set keep_out [status_eco::keep_out $block]
 status_eco::place_by_connections $block [dict values $new_cells] $keep_out
+
+# Cells that ECO_SHIFT names start 3 um above their mean place. Their pins met 1.2 pins there that no route could
+# clear (the route session writes such cells to eco_shift.txt).
+if {[info exists ::env(ECO_SHIFT)] && [file exists $::env(ECO_SHIFT)]} {
+    set file [open $::env(ECO_SHIFT)]
+    foreach name [split [string trim [read $file]] "\n"] {
+        if {$name ne ""} {
+            set inst [dict get $new_cells $name]
+            lassign [$inst getLocation] x y
+            $inst setLocation $x [expr {$y + 3000}]
+            puts "eco: $name starts 3 um above its mean place"
+        }
+    }
+    close $file
+}
 remove_fillers
 status_eco::legalize $block $start_insts $keep_out
 
@@ -139,5 +157,10 @@ status_eco::crossing_nets $block
 # HAND-OVER
 status_eco::release $block
 status_eco::name_new $block $start_insts $start_nets
-status_eco::write_changed $block $start_nets $touched $::env(RESULTS_DIR)/eco_changed_nets.txt
+foreach name [dict keys $gained] {
+    if {[$block findNet $name] eq "NULL"} {
+        dict unset gained $name
+    }
+}
+status_eco::write_changed $block $start_nets $gained $::env(RESULTS_DIR)/eco_changed_nets.txt
 orfs_write_db $::env(RESULTS_DIR)/6_0_1_placed.odb

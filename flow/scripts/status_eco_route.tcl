@@ -4,6 +4,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_2_hold.odb 6_0_routed.sdc
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_hold.tcl]
+source [file join [file dirname [info script]] status_eco_common.tcl]
 
 set changed [dict create]
 set file [open $::env(RESULTS_DIR)/eco_changed_nets.txt]
@@ -19,7 +20,7 @@ close $file
 # The incremental global router routes the nets that change between its start and its end, so each net to route
 # gives up its wire and one pin is taken off and put back in that window. The detailed router then routes them with
 # every other net held. Where it leaves violations against held wires, the held nets named in them are routed again
-# with the rest in the next round, up to three rounds.
+# with the rest in a second round.
 proc reroute {block nets round} {
     global_route -start_incremental
     dict for {name net} $nets {
@@ -35,31 +36,103 @@ proc reroute {block nets round} {
     global_route -end_incremental
 }
 
-proc blocking_nets {report changed} {
+# Held nets to route again after a round: those that a violation names, and those with a wire shape within margin
+# um of a violation, found among the nets whose pins span the widened box.
+proc blocking_nets {block report changed margin} {
     set found [dict create]
+    set boxes {}
     set file [open $report]
     foreach line [split [read $file] "\n"] {
-        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            continue
-        }
-        foreach source [split [string trim $sources] " "] {
-            if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && ![dict exists $changed $name]} {
-                dict set found $name 1
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source [split [string trim $sources] " "] {
+                if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && ![dict exists $changed $name]} {
+                    dict set found $name 1
+                }
             }
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] \
+                                           [expr {$y2 + $margin}]] {expr {round($value * 1000)}}]
         }
     }
     close $file
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[dict exists $changed $name] || [dict exists $found $name] || [$net getSigType] in {POWER GROUND}
+            || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set pins [$net getTermBBox]
+        set candidate {}
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {[$pins xMin] <= $x2 && [$pins xMax] >= $x1 && [$pins yMin] <= $y2 && [$pins yMax] >= $y1} {
+                lappend candidate $box
+            }
+        }
+        if {![llength $candidate]} {
+            continue
+        }
+        foreach shape [eco_hold::wire_shapes [$net getWire]] {
+            if {[lindex $shape 0] eq "rect"} {
+                lassign $shape - layer sx1 sy1 sx2 sy2
+            } else {
+                lassign $shape - kind via sx1 sy1
+                set sx2 $sx1
+                set sy2 $sy1
+            }
+            foreach box $candidate {
+                lassign $box x1 y1 x2 y2
+                if {$sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1} {
+                    dict set found $name 1
+                }
+            }
+        }
+    }
     return [dict keys $found]
+}
+
+# The pins of a new cell can meet 1.2 pins that they cannot share a track with: two OAI22x1 cells among the
+# attribute store's registers kept their violations while 1,000 held nets around them were routed again. Moving a
+# cell in this session dropped the wires of about 1,300 other nets (DRT-0218 after the next global route), so the
+# new cells within 1 um of a violation are written to eco_shift.txt instead, for the edit session to place apart.
+proc write_shift {block report} {
+    set boxes {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] \
+                               {expr {round($value * 1000)}}]
+        }
+    }
+    close $file
+    set names {}
+    foreach inst [$block getInsts] {
+        if {![string match eco13_eco_cell_* [$inst getName]]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {[$cell xMin] <= $x2 && [$cell xMax] >= $x1 && [$cell yMin] <= $y2 && [$cell yMax] >= $y1} {
+                lappend names [string range [$inst getName] 6 end]
+                break
+            }
+        }
+    }
+    set file [open $::env(RESULTS_DIR)/eco_shift.txt w]
+    puts $file [join $names "\n"]
+    close $file
+    puts "eco: [llength $names] new cells near the violations written to eco_shift.txt: $names"
 }
 
 set_thread_count $::env(ROUTE_CORES)
 set to_route $changed
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 2} {incr round} {
     reroute $block $to_route $round
     puts "eco: round $round routes [dict size $to_route] nets, [dict size $changed] in all"
     eco_hold::hold $block $changed
     set report $::env(REPORTS_DIR)/5_route_drc_status_$round.rpt
-    detailed_route -output_drc $report -droute_end_iter 15 -verbose 1
+    detailed_route -output_drc $report -droute_end_iter [expr {$round ? 30 : 15}] -verbose 1
     set route_misses [drt::detailed_route_num_drvs]
     eco_hold::release
     puts "eco: round $round leaves $route_misses violations"
@@ -67,7 +140,7 @@ for {set round 0} {$round < 3} {incr round} {
         break
     }
     set to_route [dict create]
-    foreach name [blocking_nets $report $changed] {
+    foreach name [blocking_nets $block $report $changed 1] {
         set net [$block findNet $name]
         if {$net ne "NULL"} {
             dict set to_route $name $net
@@ -75,9 +148,24 @@ for {set round 0} {$round < 3} {incr round} {
         }
     }
     puts "eco: [dict size $to_route] held nets in the violations join the routed nets"
+    if {![dict size $to_route] || $round == 1} {
+        break
+    }
 }
 if {$route_misses} {
+    write_shift $block $report
     error "eco: the router left $route_misses violations on the changed nets"
+}
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        puts "eco: [$net getName] has no wire"
+        incr unrouted
+    }
+}
+if {$unrouted} {
+    error "eco: $unrouted nets have no wire"
 }
 
 # ROUTER'S OWN CHECK AROUND THE CHANGED NETS
