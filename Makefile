@@ -382,8 +382,8 @@ eco-patch: eco-synth
 
 # The ECO on 1.2's signed database, in the status variant: the edit and setup repair at the slow corner alone, hold
 # repair at the fast corner alone, then the reroute of the changed nets with every other net held, and fill.
-# eco/shifted_cells.txt lists the new cells that start 3 um above their mean place, as the route session wrote them
-# in runs/status-eco-1.rst.
+# eco/blocked_sites.txt lists the boxes that new cells stay out of, as the route session wrote them in the trials of
+# runs/status-eco-1.rst.
 STATUS_RESULTS := $(WORK)/results/asap7/pwl/status
 STATUS_ODB := $(STATUS_RESULTS)/6_final.odb
 
@@ -393,7 +393,7 @@ status-eco: eco-patch
 	cp $(RESULTS)/6_final.sdc $(STATUS_RESULTS)/6_0_routed.sdc
 	rm -f $(STATUS_RESULTS)/eco_changed_nets.txt
 	$(ORFS) FLOW_VARIANT=status CORNERS=slow run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_edit.tcl \
-		RUN_LOG_NAME_STEM=6_0_1_status_edit ECO_PATCH=$(ECO_PATCH) ECO_SHIFT=$(CURDIR)/eco/shifted_cells.txt
+		RUN_LOG_NAME_STEM=6_0_1_status_edit ECO_PATCH=$(ECO_PATCH) ECO_BLOCKED=$(CURDIR)/eco/blocked_sites.txt
 	$(PYTHON) -c 'import sys, tomllib; listed = set(tomllib.load(open("signoff/pwl_eco.toml", "rb"))["frozen"]["except"]); \
 		removed = {line.split()[0] for line in open(sys.argv[1]) if line.strip()}; \
 		sys.exit(0 if listed == removed else "removed cells differ from frozen.except: %s" % sorted(listed ^ removed))' \

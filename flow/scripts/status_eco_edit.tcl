@@ -120,22 +120,71 @@ close $removed_file
 set keep_out [status_eco::keep_out $block]
 status_eco::place_by_connections $block [dict values $new_cells] $keep_out
 
-# Cells that ECO_SHIFT names start 3 um above their mean place. Their pins met 1.2 pins there that no route could
-# clear (the route session writes such cells to eco_shift.txt).
-if {[info exists ::env(ECO_SHIFT)] && [file exists $::env(ECO_SHIFT)]} {
-    set file [open $::env(ECO_SHIFT)]
-    foreach name [split [string trim [read $file]] "\n"] {
-        if {$name ne ""} {
-            set inst [dict get $new_cells $name]
-            lassign [$inst getLocation] x y
-            $inst setLocation $x [expr {$y + 3000}]
-            puts "eco: $name starts 3 um above its mean place"
+remove_fillers
+status_eco::legalize $block $start_insts $keep_out
+
+# BLOCKED SITES
+# ECO_BLOCKED lists boxes (um) where a new cell's pin met a 1.2 pin that no route could clear; the route session
+# writes them to eco_blocked.txt. An OAI22x1 there lost its input pin's track to a register's data pin below it, and
+# when that cell was placed elsewhere the next OAI22x1 took the same site. A new cell in such a box therefore leaves
+# a locked copy of itself on its site while it is legalized again from 3 um above, and the copy is removed.
+if {[info exists ::env(ECO_BLOCKED)] && [file exists $::env(ECO_BLOCKED)]} {
+    set file [open $::env(ECO_BLOCKED)]
+    set boxes {}
+    foreach line [split [string trim [read $file]] "\n"] {
+        if {[llength $line] == 4} {
+            lappend boxes [lmap value $line {expr {round($value * 1000)}}]
         }
     }
     close $file
+    proc in_boxes {inst boxes} {
+        set cell [$inst getBBox]
+        foreach box $boxes {
+            lassign $box x1 y1 x2 y2
+            if {[$cell xMin] < $x2 && [$cell xMax] > $x1 && [$cell yMin] < $y2 && [$cell yMax] > $y1} {
+                return 1
+            }
+        }
+        return 0
+    }
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set copies {}
+        set moved {}
+        foreach inst [dict values $new_cells] {
+            if {[in_boxes $inst $boxes]} {
+                lassign [$inst getLocation] x y
+                set copy [odb::dbInst_create $block [$inst getMaster] eco13_site_copy_[llength $copies]]
+                $copy setLocation $x $y
+                $copy setPlacementStatus LOCKED
+                lappend copies $copy
+                lappend moved $inst
+                $inst setLocation $x [expr {$y + 3000}]
+            }
+        }
+        if {![llength $moved]} {
+            break
+        }
+        set locked $start_insts
+        foreach inst [dict values $new_cells] {
+            if {$inst ni $moved} {
+                dict set locked [$inst getName] 1
+            }
+        }
+        foreach copy $copies {
+            dict set locked [$copy getName] 1
+        }
+        status_eco::legalize $block $locked $keep_out
+        foreach copy $copies {
+            odb::dbInst_destroy $copy
+        }
+        puts "eco: [llength $moved] new cells moved out of blocked sites"
+    }
+    foreach inst [dict values $new_cells] {
+        if {[in_boxes $inst $boxes]} {
+            error "eco: [$inst getName] stays in a blocked site"
+        }
+    }
 }
-remove_fillers
-status_eco::legalize $block $start_insts $keep_out
 
 # REPAIR ON NEW CELLS
 # Every 1.2 cell and net is dont_touch, so that the repair buffers and sizes the new nets and cells alone.

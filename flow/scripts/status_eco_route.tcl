@@ -17,27 +17,23 @@ foreach name [split [read $file] "\n"] {
 close $file
 
 # ROUTING ROUNDS
-# The incremental global router routes the nets that change between its start and its end, so each net to route
-# gives up its wire and one pin is taken off and put back in that window. The detailed router then routes them with
-# every other net held. Where it leaves violations against held wires, the held nets named in them are routed again
-# with the rest in a second round.
+# Each net to route gives up its wire, and a full global route writes guides for every net. The incremental global
+# router left nets made in an earlier session without guides, so the detailed router never routed them. The
+# detailed router then routes the changed nets with every other net held. Where it leaves violations against held
+# wires, the held nets named in them or near them are routed again with the rest in a second round.
 proc reroute {block nets round} {
-    global_route -start_incremental
     dict for {name net} $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
     }
-    global_route -end_incremental
+    global_route
 }
 
 # Held nets to route again after a round: those that a violation names, and those with a wire shape within margin
-# um of a violation, found among the nets whose pins span the widened box.
+# um of a violation, found among the nets whose pins span the widened box. Clock nets stay held. In a trial the
+# router's first round left 14 violations, and a second round with 754 held nets within 1 um of them stopped on
+# DRT-0218 at clock pins that the full global route gave no guide, so the second round takes the named nets only.
 proc blocking_nets {block report changed margin} {
     set found [dict create]
     set boxes {}
@@ -45,7 +41,8 @@ proc blocking_nets {block report changed margin} {
     foreach line [split [read $file] "\n"] {
         if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
             foreach source [split [string trim $sources] " "] {
-                if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && ![dict exists $changed $name]} {
+                if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS} && ![dict exists $changed $name]
+                && ![string match clknet* $name]} {
                     dict set found $name 1
                 }
             }
@@ -57,8 +54,8 @@ proc blocking_nets {block report changed margin} {
     close $file
     foreach net [$block getNets] {
         set name [$net getName]
-        if {[dict exists $changed $name] || [dict exists $found $name] || [$net getSigType] in {POWER GROUND}
-            || [$net getWire] eq "NULL"} {
+        if {[dict exists $changed $name] || [dict exists $found $name] || [$net getSigType] in {POWER GROUND CLOCK}
+            || [string match clknet* $name] || [$net getWire] eq "NULL"} {
             continue
         }
         set pins [$net getTermBBox]
@@ -91,38 +88,21 @@ proc blocking_nets {block report changed margin} {
     return [dict keys $found]
 }
 
-# The pins of a new cell can meet 1.2 pins that they cannot share a track with: two OAI22x1 cells among the
-# attribute store's registers kept their violations while 1,000 held nets around them were routed again. Moving a
-# cell in this session dropped the wires of about 1,300 other nets (DRT-0218 after the next global route), so the
-# new cells within 1 um of a violation are written to eco_shift.txt instead, for the edit session to place apart.
-proc write_shift {block report} {
-    set boxes {}
+# A violation that a second round cannot clear lies at a new cell's pin that meets a 1.2 pin. Its box, 1 um wider,
+# is written to eco_blocked.txt for the edit session to keep new cells out of.
+proc write_blocked {report} {
+    set lines {}
     set file [open $report]
     foreach line [split [read $file] "\n"] {
         if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
-            lappend boxes [lmap value [list [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]] \
-                               {expr {round($value * 1000)}}]
+            lappend lines [format "%.3f %.3f %.3f %.3f" [expr {$x1 - 1}] [expr {$y1 - 1}] [expr {$x2 + 1}] [expr {$y2 + 1}]]
         }
     }
     close $file
-    set names {}
-    foreach inst [$block getInsts] {
-        if {![string match eco13_eco_cell_* [$inst getName]]} {
-            continue
-        }
-        set cell [$inst getBBox]
-        foreach box $boxes {
-            lassign $box x1 y1 x2 y2
-            if {[$cell xMin] <= $x2 && [$cell xMax] >= $x1 && [$cell yMin] <= $y2 && [$cell yMax] >= $y1} {
-                lappend names [string range [$inst getName] 6 end]
-                break
-            }
-        }
-    }
-    set file [open $::env(RESULTS_DIR)/eco_shift.txt w]
-    puts $file [join $names "\n"]
+    set file [open $::env(RESULTS_DIR)/eco_blocked.txt w]
+    puts $file [join [lsort -unique $lines] "\n"]
     close $file
-    puts "eco: [llength $names] new cells near the violations written to eco_shift.txt: $names"
+    puts "eco: [llength [lsort -unique $lines]] violation boxes written to eco_blocked.txt"
 }
 
 set_thread_count $::env(ROUTE_CORES)
@@ -132,7 +112,7 @@ for {set round 0} {$round < 2} {incr round} {
     puts "eco: round $round routes [dict size $to_route] nets, [dict size $changed] in all"
     eco_hold::hold $block $changed
     set report $::env(REPORTS_DIR)/5_route_drc_status_$round.rpt
-    detailed_route -output_drc $report -droute_end_iter [expr {$round ? 30 : 15}] -verbose 1
+    detailed_route -output_drc $report -droute_end_iter [expr {$round ? 30 : 40}] -verbose 1
     set route_misses [drt::detailed_route_num_drvs]
     eco_hold::release
     puts "eco: round $round leaves $route_misses violations"
@@ -140,7 +120,7 @@ for {set round 0} {$round < 2} {incr round} {
         break
     }
     set to_route [dict create]
-    foreach name [blocking_nets $block $report $changed 1] {
+    foreach name [blocking_nets $block $report $changed 0] {
         set net [$block findNet $name]
         if {$net ne "NULL"} {
             dict set to_route $name $net
@@ -153,7 +133,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
 }
 if {$route_misses} {
-    write_shift $block $report
+    write_blocked $report
     error "eco: the router left $route_misses violations on the changed nets"
 }
 set unrouted 0
