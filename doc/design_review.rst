@@ -229,7 +229,8 @@ the roots, the cell estimate and the clock leaf's geometry.
      - high
      - New cells go to the mean place of the pins that they connect, so the first reduction gates sit beside their
        registers. Repair touches new cells only, and the loop is timed at the slow corner before and after routing.
-     - The allocator loop in ``flow/scripts/eco_timing.tcl`` on 1.2's and the ECO's databases (``runs/status-eco-1.rst``)
+     - The allocator loop on the placement estimate, 270.1 ps before and after the edit (``runs/status-eco-1.rst``).
+       The same loop on the routed ECO database (``flow/scripts/eco_timing.tcl``) is still to run.
    * - E-3
      - A synthesis has no port buffers, so a copied APB cone would start on the port net and skip the input buffer and
        the port-path hold cells.
@@ -251,8 +252,8 @@ the roots, the cell estimate and the clock leaf's geometry.
      - medium
      - New cells are kept out of a box around the leaf, the TT clock slew at the leaf is checked on the ECO's own
        extraction before the final database is written, and a faster flavor of the leaf's driver is the named remedy.
-     - ``flow/scripts/clock_leaf.tcl`` before (59.44 ps) and after the ECO, and sign-off's ``clocks`` check. ``make
-       leaf-check-bad``.
+     - ``flow/scripts/clock_leaf.tcl`` on 1.2's database (59.44 ps) and ``make leaf-check-bad``. The figure after
+       the ECO waits for a routed ECO database.
    * - E-6
      - A ``GRAN_CORE`` write accepted in the cycle of an allocation decision had no stated outcome. Read literally,
        the write sets the free granules and the decision reserves from the old count, so granules are counted twice.
@@ -277,15 +278,17 @@ the roots, the cell estimate and the clock leaf's geometry.
      - medium
      - The plan lists those nets. Each corner of the routed ECO database is timed again in a session of its own
        against 1.2's, and sign-off judges every path. A smaller copy that keeps those nets was not built.
-     - ``flow/scripts/eco_timing.tcl`` at SS and FF on both databases (``runs/status-eco-1.rst``), sign-off's
-       ``slack``
+     - ``flow/scripts/eco_timing.tcl`` at SS and FF on both databases and sign-off's ``slack``, still to run: the
+       reroute has not closed yet (``runs/status-eco-1.rst``)
    * - E-9
      - The held-wire reroute had no fallback when the router needs a held track, and the router's box check has not
        been shown to find signoff-8's corner-spacing violations.
      - low
-     - The reroute now runs up to three rounds, and each round also routes the held nets that the previous round's
-       violations name. The box check's recall is not calibrated.
-     - ``runs/status-eco-1.rst``: the rounds and the box check's count. Calibration open.
+     - The reroute runs a second round that also routes the held nets that the first round's violations name, and
+       it writes the boxes of what is left, which the edit session keeps new cells out of. The box check's recall is
+       not calibrated.
+     - ``runs/status-eco-1.rst``: the trials and their violations. The second round and the cell sites that it
+       writes are the fallback. Calibration of the box check is open.
    * - E-10
      - The clock-leaf check ran on the ECO's extraction, not sign-off's, the remedy's gain was not measured, and only
        one pin was checked.

@@ -351,3 +351,11 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - SIGNOFF PASS, 29 checks and every script; views and ``runs/signoff.csv`` unchanged
      - 8,946 um2 signed, die 29,276
+   * - `status-eco-1 <status-eco-1.rst>`_, release 1.3 ECO on a copy of signoff-11's build
+     - reroute of the changed nets, not closed
+     - +213.1 through new cells (placement estimate)
+     - not timed
+     - +34.7 through new cells (FF, placement estimate)
+     - not measured
+     - 14 to 45 router violations, stopped
+     - 209 cells added, 117 removed

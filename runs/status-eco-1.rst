@@ -79,7 +79,36 @@ close:
 The two sites are kept free of new cells since then (``eco/blocked_sites.txt``): a new cell that the legalizer puts
 there leaves a locked copy of itself on its site while it is legalized again, and the copy is removed.
 
-The last trial showed that the router had never routed the new nets in any trial, because the incremental global
-router, started in the route session, wrote no guides for nets that the edit session had made. The route session's
-own check of every net for a wire found it (``eco: 209 nets have no wire``). Each round now runs a full global route
-after the changed nets give up their wires.
+That trial showed that the router had never routed the new nets, because the incremental global router, started in
+the route session, wrote no guides for nets that the edit session had made. The route session's own check of every
+net for a wire found it (``eco: 209 nets have no wire``). So the violations of the earlier trials were those of the
+leaf nets alone, and the two blocked sites rest on them. Each round now runs a full global route after the changed
+nets give up their wires.
+
+With the new nets routed, the first round does not close:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - nets routed
+     - violations left
+     - cause seen
+   * - full global route, 15 passes, then 754 held nets in and within 1 um of the violations
+     - 413, then 1,167
+     - 14, then DRT-0218
+     - 12 of the 14 are new nets against held nets, one against a clock leaf. The second round's global route gave
+       clock pins no guide.
+   * - full global route, 40 passes
+     - 413
+     - 29 after 36 passes, between 14 and 45 from the eighth pass on
+     - the same kind; stopped by hand
+
+Violations per pass in the last trial::
+
+    655 120 75 39 35 34 34 15 14 14 14 14 14 14 25 20 20 19 19 14 14 14 45 33 30 30 15 15 15 15 39 32 29 29 29 29
+
+The held-wire reroute that served the closing ECO's few cells does not route 209 new nets among 59,000 held ones.
+Not run yet: a second round that routes the held signal nets near the violations with guides from an incremental
+global route (clock nets held), the final report, the GDS, the TT clock slew after the ECO, the 1.3 views and the
+ECO's sign-off run.
