@@ -124,3 +124,6 @@ Every time below is from a clean clone with an empty HOME.
    * - 5fbba0c
      - nothing, the machine otherwise idle
      - 9 min 12 s
+   * - e24f1c8, with the release 1.3 branch (the patched bench and 20 new-logic mutants of the patch)
+     - nothing, the machine otherwise idle
+     - 11 min 41 s, passed
