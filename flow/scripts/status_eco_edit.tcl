@@ -120,6 +120,62 @@ close $removed_file
 set keep_out [status_eco::keep_out $block]
 status_eco::place_by_connections $block [dict values $new_cells] $keep_out
 
+# ISOLATION BUFFERS
+# A 1.2 net whose new loads lie beyond its 1.2 loads would carry their wire on a 1.2 driver, which the repair may
+# not touch. The scan flop u_allocator.any_reserved drove a new load 125 um away, and its SS slew reached 0.368 ns
+# after routing. Such loads therefore move behind a buffer beside the driver, and the repair buffers that buffer's
+# net as a new net.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set micron [$block getDbUnitsPerMicron]
+lassign $keep_out keep_x1 keep_y1 keep_x2 keep_y2
+set isolated 0
+foreach name [lsort [dict keys $gained]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [set driver [status_eco::driver $net]] eq "NULL"} {
+        continue
+    }
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set old_span 0
+    set new_span 0
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} {
+            continue
+        }
+        lassign [$iterm getAvgXY] - x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {[string match eco13_* [[$iterm getInst] getName]]} {
+            lappend new_loads $iterm
+            set new_span [expr {max($new_span, $distance)}]
+        } else {
+            set old_span [expr {max($old_span, $distance)}]
+        }
+    }
+    if {$new_span <= 20 * $micron || $new_span <= $old_span} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block $buffer_master eco13_isolate_$isolated]
+    set buffer_net [odb::dbNet_create $block eco13_isolate_net_$isolated]
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    if {$driver_x > $keep_x1 && $driver_x < $keep_x2 && $driver_y > $keep_y1 && $driver_y < $keep_y2} {
+        set driver_y [expr {$driver_y - $keep_y1 < $keep_y2 - $driver_y ? $keep_y1 - 3 * $micron : $keep_y2 + 3 * $micron}]
+    }
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    dict set new_cells isolate_$isolated $buffer
+    puts [format "eco: %s isolated, %d new loads up to %.1f um from its driver %s, 1.2 loads within %.1f um" $name \
+              [llength $new_loads] [expr {double($new_span) / $micron}] [[$driver getInst] getName] \
+              [expr {double($old_span) / $micron}]]
+    incr isolated
+}
+global_connect
+puts "eco: $isolated isolation buffers"
+
 remove_fillers
 status_eco::legalize $block $start_insts $keep_out
 
