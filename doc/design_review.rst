@@ -23,11 +23,12 @@ mid-warp, and C-5 with 33, 40 and 70 warps passing. No functional fault was foun
 text, is marked L.
 
 Release 1.3's ``STATUS`` register and its ECO (the plan's section on it) were reviewed on the requirements, the
-interface specification, the plan and release 1.2's APB, handshake and core register RTL. Faults E-1 to E-5 were
-found in the job's own plan before the work began and E-6 to E-16 in the review of the written plan. The cases worked
-without a fault were a ``STATUS`` read in the cycle of a reservation and of a release, the granule change with a warp
-closing as ``CTRL.ENABLE`` is cleared, a write to ``STATUS``, 0x028 against 0x02C in the APB decode, the count of
-the roots, the cell estimate and the clock leaf's geometry.
+interface specification, the plan and release 1.2's APB, handshake and core register RTL. Faults E-1 to E-5 were found
+in the job's own plan before the work began and E-6 to E-16 in the review of the written plan. E-17 was found by the
+ECO database's sign-off run, E-18 by that run's coverage build, and E-19 and E-20 in the bench while E-18 was mended.
+The cases worked without a fault were a ``STATUS`` read in the cycle of a reservation and of a release, the granule
+change with a warp closing as ``CTRL.ENABLE`` is cleared, a write to ``STATUS``, 0x028 against 0x02C in the APB
+decode, the count of the roots, the cell estimate and the clock leaf's geometry.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +340,35 @@ the roots, the cell estimate and the clock leaf's geometry.
      - Not changed in 1.3. The text predates this release and the bench's ``reset_apb`` run accepts the observed
        timing within its window.
      - ``reset_apb``: an ``ID`` read held across an APB reset at nine start points
+   * - E-17
+     - A 1.2 net that gains a new load far from its driver keeps its 1.2 driver, which the repair may not touch.
+       ``u_allocator.any_reserved``, a scan flop (``SDFHx1``), drove a new gate 124 um away, and four pins of that
+       net read up to 0.368 ns SS slew against 0.32 ns after routing. E-8 named the net but not this effect.
+     - high
+     - The edit moves the new loads of such a net behind a ``BUFx2_ASAP7_75t_L`` beside its driver when they lie
+       more than 20 um from it and beyond its 1.2 loads (29 nets), and the repair then buffers the new wire.
+     - Sign-off's ``electrical`` on the ECO database (``runs/status-eco-3.rst``)
+   * - E-18
+     - ``reset_core``'s read before each core reset asked the model to judge all five ``STATUS`` bits. The run's
+       tile switches split the quads into more warps than the two it waits for, so ``WAITING`` and the ``RESERVED``
+       bit of a core whose warp has not launched can be open there. The run failed on 59 of 150 seeds, and passed
+       sign-off's ``bench`` check by its seed alone.
+     - medium
+     - The read asks only for one core judged reserved, which is what makes the read after the reset meaningful.
+       Every bit that the model judges is still compared.
+     - ``coverage`` and ``bench`` on the patched bench, 4,560 runs of the 12 bench runs over seeds, and a version of
+       the read with no core reserved, which fails
+   * - E-19
+     - ``reset_core`` requires ``apb_pslverr`` from a ``STATUS`` read started 4 to 8 cycles into a core reset of
+       minimum length. The specification's pin rule allows either answer there, since it leaves the crossing's
+       cycles open, so the check rests on this RTL's crossing delay.
+     - low
+     - Open. Found in the bench's reading for E-18, not changed.
+     - None
+   * - E-20
+     - The bench's granule change (``config``, ``reset_core``) polls ``STATUS`` in step 3 but never reads
+       ``CTRL``, which the sequence's step 3 asks for, so the bench does not run the sequence as software is told
+       to.
+     - low
+     - Open. Found in the bench's reading for E-18, not changed.
+     - None

@@ -296,6 +296,11 @@ the bench change are patches in ``eco/`` that ``make eco-src`` applies to a copy
   gate input next to its driver instead of 150 um of wire to the read data register. Detailed placement moves new
   cells only, with every start cell locked, and a blockage keeps new cells out of a box 3 um wider than the clock
   leaf of ``u_core_regs.comp_count_q[16]`` (below).
+- **Isolation buffers.** A 1.2 net whose new loads lie more than 20 um from its driver and beyond its 1.2 loads
+  would carry their wire on a 1.2 driver that the repair may not touch. Its new loads therefore move behind a
+  ``BUFx2_ASAP7_75t_L`` placed beside the driver. On 1.2's database 29 nets take one, among them ``any_reserved``,
+  whose scan flop drove a new load 124 um away (0.368 ns SS slew after routing in ``runs/status-eco-2.rst``), and
+  the handshake's held address bits 2 to 5, 75 to 87 um.
 - **Buffering and repair.** Every 1.2 cell and net is dont_touch while the resizer runs, so that repair_design and
   repair_timing buffer and size the new nets and cells alone. Setup is repaired with the slow corner loaded alone,
   hold with the fast corner alone, in the functional and shift constraints, since a session with both corners
@@ -327,7 +332,7 @@ gains only the gate inputs beside its registers, and is timed at the slow corner
 estimate on 1.2's database.
 
 We estimate 209 cells copied, 117 removed, up to 10 buffers on nets that cross the block and up to 30 hold cells on
-new paths, so about 250 cells added. The ECO's sign-off allows twice that.
+new paths, so about 250 cells added. The 29 isolation buffers were not in that estimate. The ECO's sign-off allows twice that.
 
 The cones end on 1.2 nets that gain a pin, and those nets are routed again with the new ones: all 64 ``free_slot_q``
 nets, ``any_reserved``, the configuration registers that feed the fit check, bits 4:0 of the event counters and the
@@ -345,7 +350,8 @@ far registers see the slow edge. The counter registers of ``u_core_regs`` and th
 same module, so new wire beside the leaf could take its 0.6 ps. The ECO keeps new cells out of the box around the
 leaf and checks the TT clock slew at that pin on its own extraction before the database is written. If it is over,
 the remedy is a faster flavor of the leaf's driver, ``BUFx12_ASAP7_75t_SL`` on the same footprint, so no wire
-changes, and the ECO's sign-off configuration lists that cell under ``frozen.except``.
+changes, and the ECO's sign-off configuration must then list that cell under ``frozen.except``. Sign-off fails an
+entry there that matches no change, so the list follows the database that the ECO writes.
 
 The box kept new cells away, but not new wires. On the ECO database of ``runs/status-eco-2.rst`` the leaf of
 ``comp_count_q[16]`` read 60.09 ps, and a second gated leaf of the same module, ``warp_count_q`` 9 to 12
@@ -354,7 +360,8 @@ its wire and sinks unchanged. The check therefore holds every register's clock p
 swaps the driver of each leaf over it. The swap brings the first leaf to 58.55 ps but leaves the second at
 62.09 ps, since the wire sets its slew. The route sessions therefore widen the held copies of both leaves by one
 track on each side while the router runs (``ECO_GUARD_NETS``), and on a trial route the second leaf read 52.90 ps
-with no remedy.
+with no remedy. On the database of ``runs/status-eco-3.rst``, with the isolation buffers and both guards, the
+first leaf read 59.38 ps and no register clock pin was over 60 ps, so the remedy did not run.
 
 Floorplan
 ---------

@@ -376,3 +376,12 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - router: 0 violations, 118 corner-spacing markers patched; SIGNOFF FAIL: clock slew 62.085 ps, SS slew on 4
        pins, coverage, record
      - 8,954 um2, 209 cells added, 117 removed, 0 moved
+   * - `status-eco-3 <status-eco-3.rst>`_, ``make status-eco`` at bf7014d in a copy of signoff-14's build
+     - ECO to GDS, views, ``make signoff-check-eco``
+     - +30.7
+     - 0.0
+     - +6.7
+     - 0
+     - router: 0 violations, 119 corner-spacing markers patched; SIGNOFF FAIL on ``frozen`` alone (two unused
+       except entries), which passes once they are taken out
+     - 8,956 um2, 238 cells added, 117 removed, 0 moved

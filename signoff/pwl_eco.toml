@@ -14,8 +14,8 @@ gds = "build/flow/results/asap7/pwl/status/6_final.gds"
 start = "build/flow/results/asap7/pwl/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The 117 gates of 1.2's cones of the patch's roots that the ECO removes once they have no load (110 synthesized
-# gates and 7 placement buffers), and two clock leaf drivers. make status-eco compares the list, less the drivers,
-# with the cells that it removed.
+# gates and 7 placement buffers). make status-eco compares the list with the cells that it removed. The clock leaf
+# remedy, which would also change two leaf drivers, does not run on this database (runs/status-eco-3.rst).
 except = [
     "_49215_", "_49216_", "_49217_", "_49218_", "_49219_", "_49225_", "_49229_", "_49230_", "_49231_", "_49233_",
     "_49234_", "_51216_", "_51218_", "_51219_", "_51220_", "_51221_", "_51222_", "_51223_", "_51224_", "_51225_",
@@ -28,10 +28,9 @@ except = [
     "_80778_", "_80779_", "_80781_", "_80782_", "_80783_", "_80784_", "_80785_", "_80786_", "_80787_", "_80788_",
     "_80789_", "_80790_", "_88426_", "_88427_", "_88428_", "_89708_", "_89709_", "_89710_", "_89711_", "_89712_",
     "_89790_", "_89791_", "_89792_", "_89869_", "_89870_", "_90432_", "_90433_", "_90434_", "_90435_", "_90436_",
-    "place6833", "place6882", "place6920", "place6921", "place6922", "place6923", "place7194",
-    "clkbuf_2_3_0_u_core_regs.comp_clk", "clkbuf_2_3__f_u_core_regs.u_warp_gate.gclk"
+    "place6833", "place6882", "place6920", "place6921", "place6922", "place6923", "place7194"
 ]
-reason = "a functional ECO on release 1.2's signed database adds cells and moves none; the last two entries drive the clock leaves of u_core_regs.comp_count_q and warp_count_q, which take their SLVT flavor in place when the TT clock slew of a register on them is over 60 ps after the ECO (60.09 and 63.51 ps in status-eco-2)"
+reason = "a functional ECO on release 1.2's signed database removes the gates of the patch's cones that are left without a load, and moves none"
 
 # GOALS
 # No start cell moves and no register is added or removed. Cells added are bounded by twice the plan's estimate of
