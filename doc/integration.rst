@@ -411,8 +411,8 @@ these views again:
 - ``pwl.gds``, ``pwl.v``, ``pwl_ss.spef`` and ``pwl_ff.spef``, and the SDC of each mode, from ``make views`` on the
   ECO's database (``VIEWS_RESULTS=build/flow/results/asap7/pwl/status``).
 
-1.3 is not signed off yet, so ``views/1.3/`` is not in the repository. ``make signoff-eco`` writes its views into
-``build/views-1.3``, and the ECO's database also differs from 1.2's in the SLVT flavor of two clock buffers of
-``u_core_regs``. ``pwl.lef`` and ``pwl.pins`` stay 1.2's. The ECO's sign-off configuration (``signoff/pwl_eco.toml``) compares the
-views that it builds with ``views/pwl.lef`` and ``views/pwl.pins`` byte for byte. Software that must also run on
-1.2 parts reads ``ID`` first, since a 1.2 part answers 0x028 with ``apb_pslverr``.
+``views/1.3/`` holds the two Liberty views. ``make signoff-eco`` writes every view into ``build/views-1.3``, and the
+ECO's sign-off configuration (``signoff/pwl_eco.toml``) compares its Liberty views with ``views/1.3/`` and its LEF and
+pin order with ``views/pwl.lef`` and ``views/pwl.pins``, which stay 1.2's, byte for byte. No clock buffer of 1.2
+changes flavor. Software that must also run on 1.2 parts reads ``ID`` first, since a 1.2 part answers 0x028 with
+``apb_pslverr``.
