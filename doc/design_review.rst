@@ -231,8 +231,8 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
      - New cells go to the mean place of the pins that they connect, so the first reduction gates sit beside their
        registers. Repair touches new cells only, and the loop is timed at the slow corner before and after routing.
      - The allocator loop on the placement estimate, 270.1 ps before and after the edit (``runs/status-eco-1.rst``),
-       and on the routed databases at SS (``make eco-timing``), 283.3 ps in 1.2 and 280.8 ps in 1.3
-       (``runs/status-eco-2.rst``).
+       and on the routed databases at SS (``make eco-timing``), 283.3 ps in 1.2 and 280.2 ps in 1.3
+       (``runs/status-eco-3.rst``).
    * - E-3
      - A synthesis has no port buffers, so a copied APB cone would start on the port net and skip the input buffer and
        the port-path hold cells.
@@ -257,7 +257,8 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
      - ``flow/scripts/clock_leaf.tcl`` on 1.2's database (59.44 ps), ``make leaf-check-bad``, and on the ECO
        database 60.09 ps, 58.55 ps after the remedy (``runs/status-eco-2.rst``). The box did not cover a second
        leaf, ``warp_count_q`` 9 to 12, which rose from 50.38 to 63.51 ps and keeps 62.09 ps after the remedy. With
-       both leaves guarded by a track while the router runs, a trial route gave 52.90 ps; its sign-off is open.
+       both leaves guarded by a track while the router runs, ``comp_count_q[16]`` reads 59.38 ps and no register
+       clock pin is over 60 ps, with no remedy (``runs/status-eco-3.rst``, sign-off's ``clocks``).
    * - E-6
      - A ``GRAN_CORE`` write accepted in the cycle of an allocation decision had no stated outcome. Read literally,
        the write sets the free granules and the decision reserves from the old count, so granules are counted twice.
@@ -282,8 +283,8 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
      - medium
      - The plan lists those nets. Each corner of the routed ECO database is timed again in a session of its own
        against 1.2's, and sign-off judges every path. A smaller copy that keeps those nets was not built.
-     - ``make eco-timing``: worst setup at SS +38.2 ps in 1.2 and +37.7 ps in 1.3, hold at FF +6.7 ps in both
-       (``runs/status-eco-2.rst``), and sign-off's ``slack`` on the ECO database
+     - ``make eco-timing``: worst setup at SS +38.2 ps in 1.2 and +37.8 ps in 1.3, hold at FF +6.7 ps in both
+       (``runs/status-eco-3.rst``), and sign-off's ``slack`` on the ECO database
    * - E-9
      - The held-wire reroute had no fallback when the router needs a held track, and the router's box check has not
        been shown to find signoff-8's corner-spacing violations.
@@ -293,8 +294,8 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
        confirmed in a 3 um box. Confirmed corner-spacing markers against held wires, which the router does not see
        while it runs, are mended by a patch that lengthens the new wire's end.
      - ``runs/status-eco-2.rst``: the check found 118 corner-spacing markers that the router had reported as 0, a
-       box check found two of them again, and none of 1.2's 681 tile-edge markers came back in a box. The result on
-       the ECO database is in the same record.
+       box check found two of them again, and none of 1.2's 681 tile-edge markers came back in a box. On the
+       database of ``runs/status-eco-3.rst`` the check confirmed 118, then 1, then 0, and sign-off's ``drc`` passed.
    * - E-10
      - The clock-leaf check ran on the ECO's extraction, not sign-off's, the remedy's gain was not measured, and only
        one pin was checked.

@@ -99,12 +99,14 @@ at db2189a in a copy of signoff-13's build, and its ECO stopped for memory.
 Continuous integration
 ----------------------
 
-``.ci/run`` installs ``python3-pytest`` and runs ``make ci``, which starts three branches together:
+``.ci/run`` installs ``python3-pytest`` and runs ``make ci``, which starts four branches together:
 
 - the model's tests with the launch choice proof (``make formal-launch``, about 11 s) and ``make
   formal-launch-bad``, which must see the proof fail
 - ``signoff run signoff/pwl.toml --only lock,design,bench,coverage,mutants``
 - the flow through detailed placement on 14 threads, without ORFS's metric reports
+- release 1.3's patch on a copy of the sources: ``signoff run signoff/pwl_eco.toml --only lock,design,bench`` and the
+  patch's new-logic mutants, each stopped at its first failing run
 
 Once the block is placed, three checks read it side by side. They are the placement gate (no unconstrained endpoint
 or unmatched constraint, legal macros, connected supplies, slice distances), the floorplan and scan check
@@ -143,3 +145,6 @@ Every time below is from a clean clone with an empty HOME.
    * - cb40448
      - nothing, the machine otherwise idle
      - 10 min 44 s, passed, 20 of 20 patch mutants
+   * - 4718955, with the bench patch of E-18
+     - 1.2's detailed route on 12 threads
+     - 13 min 49 s, passed
