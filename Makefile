@@ -391,6 +391,9 @@ STATUS_RESULTS := $(WORK)/results/asap7/pwl/status
 # The ECO's route sessions run on a thread count of their own, since the detailed router's result depends on it and
 # 1.2's route stage keeps ROUTE_CORES. The 1.3 database of runs/status-eco-2.rst was routed on 14.
 ECO_ROUTE_CORES ?= 14
+# The router's whole-block check takes about 37 GB on 14 threads, and was killed for memory beside 1.2's sign-off run
+# in make signoff (runs/signoff-15.rst), so the check sessions run on fewer. A check's markers do not depend on it.
+ECO_CHECK_CORES ?= 4
 # Clock leaves of u_core_regs whose held copies are widened by a track while the ECO routes, so that new wires keep
 # away from them (runs/status-eco-2.rst)
 ECO_GUARD_NETS := clknet_2_3__leaf_u_core_regs.u_warp_gate.gclk clknet_2_3_0_u_core_regs.comp_clk
@@ -409,7 +412,7 @@ status-eco: eco-patch
 		$(STATUS_RESULTS)/eco_removed.txt
 	$(ORFS) FLOW_VARIANT=status CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_hold.tcl \
 		RUN_LOG_NAME_STEM=6_0_2_status_hold
-	$(ORFS) FLOW_VARIANT=status ROUTE_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_drc_base.tcl \
+	$(ORFS) FLOW_VARIANT=status ROUTE_CORES=$(ECO_CHECK_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_drc_base.tcl \
 		RUN_LOG_NAME_STEM=6_0_3_status_drc_base
 	rm -f $(STATUS_RESULTS)/eco_route_extra.txt
 	for session in 1 2 3 4 5 6; do \
@@ -421,15 +424,15 @@ status-eco: eco-patch
 	done
 	database=6_0_3_routed.odb; \
 	for pass in 1 2 3 4; do \
-		$(ORFS) FLOW_VARIANT=status ROUTE_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_check.tcl \
+		$(ORFS) FLOW_VARIANT=status ROUTE_CORES=$(ECO_CHECK_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_check.tcl \
 			RUN_LOG_NAME_STEM=6_0_5_status_check_$$pass CHECK_IN=$$database && break; \
 		if [ ! -s $(STATUS_RESULTS)/eco_check_markers.txt ] || [ $$pass = 4 ]; then exit 1; fi; \
-		$(ORFS) FLOW_VARIANT=status ROUTE_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_corners.tcl \
+		$(ORFS) FLOW_VARIANT=status ROUTE_CORES=$(ECO_CHECK_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_corners.tcl \
 			RUN_LOG_NAME_STEM=6_0_6_status_corners_$$pass REPAIR_IN=$$database REPAIR_OUT=6_0_4_corners_$$pass.odb \
 			|| exit 1; \
 		database=6_0_4_corners_$$pass.odb; \
 	done; \
-	$(ORFS) FLOW_VARIANT=status ROUTE_CORES=$(ECO_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_fill.tcl \
+	$(ORFS) FLOW_VARIANT=status ROUTE_CORES=$(ECO_CHECK_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/status_eco_fill.tcl \
 		RUN_LOG_NAME_STEM=6_0_7_status_fill FILL_IN=$$database
 	$(LEAF_CHECK) || { $(ORFS) FLOW_VARIANT=status run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_leaf_remedy.tcl \
 		RUN_LOG_NAME_STEM=6_0_8_clock_leaf_remedy && $(LEAF_CHECK); }
