@@ -385,3 +385,20 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - router: 0 violations, 119 corner-spacing markers patched; SIGNOFF FAIL on ``frozen`` alone (two unused
        except entries), which passes once they are taken out
      - 8,956 um2, 238 cells added, 117 removed, 0 moved
+   * - `signoff-15 <signoff-15.rst>`_, 1.2 from an empty build (make cts and final at bf7014d, make signoff at
+       538714a), then ``make status-eco signoff-eco`` at df06d1f
+     - 1.2's sign-off and scripts; its ECO branch killed for memory; 1.3's ECO, sign-off and scripts
+     - +30.8 (1.2), +30.7 (1.3)
+     - 0.0
+     - +6.7
+     - 0
+     - SIGNOFF PASS pwl, 29 checks; SIGNOFF PASS pwl_eco, 30 checks; every script on both
+     - 8,946 um2 (1.2), 8,956 um2 (1.3), die 29,276
+   * - `release-1.3 <release-1.3.rst>`_, ``signoff run signoff/pwl_eco.toml --release`` at 7d03fc9
+     - release bars on signoff-15's ECO database
+     - +30.7
+     - 0.0
+     - +6.7
+     - 0
+     - SIGNOFF PASS pwl_eco, 31 checks, record 20 of 20
+     - 8,956 um2, die 29,276

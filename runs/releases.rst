@@ -90,11 +90,18 @@ Release 1.3
 -----------
 
 Release 1.3 adds the ``STATUS`` register and the ``ID`` revision 0x02 as an ECO on 1.2's signed database (the plan,
-STATUS register in release 1.3). The patch, the bench patch and 20 of 20 new-logic mutants pass, and the ECO's
-database was built to GDS and views with the scripts of f30b773 on a copy of signoff-11's build
-(``runs/status-eco-2.rst``). Its sign-off run passed 27 checks and failed the TT clock slew, the SS slew of four
-pins, the coverage build of one bench run and the record, so 1.3 is not released. signoff-14 signed 1.2 off again
-at db2189a in a copy of signoff-13's build, and its ECO stopped for memory.
+STATUS register in release 1.3). Its RTL and bench changes are patches in ``eco/``, and 1.2's RTL, bench, model and
+flow stage scripts are those of 533bf73.
+
+status-eco-2 failed sign-off on the TT clock slew, the SS slew of four pins and the coverage build of one bench run.
+The route then kept new wires a track from two clock leaves, the edit put isolation buffers on 1.2 nets with far new
+loads (design review E-17), and the bench's precondition was mended (E-18). status-eco-3 then failed only on two
+unused ``frozen.except`` entries, which were taken out, and its Liberty views went into ``views/1.3``.
+
+Release 1.3 is the ECO database of signoff-15, built by ``make status-eco`` and signed off by ``make signoff-eco`` at
+df06d1f in the build where 1.2 had just been rebuilt from an empty folder and signed off. The ``make signoff`` of that
+build had its ECO branch killed for memory, so 1.3 has not yet passed in one ``make signoff`` from an empty build.
+Commit 7d03fc9 holds its ``runs/signoff.csv`` row, and release-1.3 is its release run.
 
 Continuous integration
 ----------------------
@@ -148,3 +155,6 @@ Every time below is from a clean clone with an empty HOME.
    * - 4718955, with the bench patch of E-18
      - 1.2's detailed route on 12 threads
      - 13 min 49 s, passed
+   * - 7d03fc9
+     - release 1.3's release run on 14 threads
+     - 18 min 14 s, passed

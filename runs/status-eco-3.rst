@@ -83,7 +83,7 @@ four-state (8 of 8) scripts passed.
    * - SS slew, worst pin (limit 0.32 ns)
      - pass
      - 0.368 ns, 4 pins over
-     - 0.310 ns (``_55479_/A2``), 0 over
+     - 0.310 ns (``_55479_/A2``, a 1.2 pin with the same slew in 1.2), 0 over
    * - TT clock slew, worst register clock pin (limit 60 ps)
      - 59.44 ps
      - 62.09 ps at ``warp_count_q[12]`` after the remedy
