@@ -17,12 +17,13 @@ namespace eval shift_hold {
         unset_path_exceptions -from [get_ports {rst_n presetn}]
         unset_path_exceptions -hold -from [get_ports test_mode]
         set ::env(SIGNOFF_MODE) shift
+        set ::env(FLOW_SHIFT_CHECK) 1
         read_sdc $::env(PWL_SDC)
         set_propagated_clock [all_clocks]
     }
 
     proc leave {} {
-        unset ::env(SIGNOFF_MODE)
+        unset ::env(SIGNOFF_MODE) ::env(FLOW_SHIFT_CHECK)
         unset_case_analysis [get_ports test_mode]
         read_sdc $::env(PWL_SDC)
         set_propagated_clock [all_clocks]
