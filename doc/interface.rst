@@ -165,9 +165,10 @@ primitive are contiguous, and primitives appear in the same order in both stream
 Packing rules
 ~~~~~~~~~~~~~
 
-The packer handles quads in arrival order. The current primitive is the one whose eop has not been seen yet. A quad is
-accepted only after setup has taken the header of the current primitive, so ``ras_ready`` falls while setup is behind.
-For each quad:
+Quads pass a two-entry intake buffer on their way to the packer, which handles them in arrival order. The current
+primitive is the one whose eop has not been seen yet. A quad is accepted only after setup has taken the header of the
+current primitive, in the sense of Attribute store, so ``ras_ready`` falls while setup is behind. The rules below,
+the closing of a warp included, apply when the packer takes a quad from the intake buffer. For each quad:
 
 1. A quad with zero coverage is not packed. Only its eop flag is used.
 2. A quad with nonzero coverage whose tile differs from the open warp's tile first closes the open warp.
@@ -175,9 +176,13 @@ For each quad:
 4. A quad with eop set closes the open warp, if any. Its primitive is then fully packed.
 
 A warp therefore holds quads of one primitive and one tile, in arrival order, and has one to eight quads. The quad
-buffer holds 32 warps, each from its first quad until launch has read its quads. A quad is accepted only while a
-buffer slot is free, also a quad that joins the open warp, so at most 31 closed warps wait while the open warp holds
-the last slot. Warps are numbered per tile in closing order. The first warp of a tile after reset has ticket 0, and the ticket counts modulo 64.
+buffer holds 32 warps, each from its first quad until launch frees its slot. Launch frees the slot in a cycle between
+the one in which the warp's descriptor first appears on ``lch_data`` and the one in which its last beat is on
+``lch_data``, and the packer can use the slot from the next cycle. The packer takes a quad only while a buffer slot is
+free, also a quad that joins the open warp, so at most 31 closed warps wait while the open warp holds the last slot.
+``ras_ready`` falls when the intake buffer is full, so up to two quads more than the free slots are accepted at the
+port. Warps are numbered per tile in closing order. The first warp of a tile after reset has ticket 0, and the ticket
+counts modulo 64.
 
 Setup beats
 -----------
@@ -268,27 +273,36 @@ its components take consecutive entries, component i at (base + i) mod 1024. A p
 current ring head as its base. The primitive table holds 64 primitives in slots numbered in header order modulo 64.
 
 A primitive retires, oldest first and one per cycle, once all its plane equations are written, it is fully packed and
-every one of its warps has been released. Its entries and its table slot are then free. A component waits while the ring
-is full, and a header waits while the table is full or all four coefficient sets are in use. A set is taken by a header
-with components. A header can take it again from the seventh cycle after the one in which setup takes the beat that
-ends its primitive. Waiting beats stay in setup's two-entry input buffer, and ``stp_ready`` falls when that buffer is
-full.
+every one of its warps has been released. Its entries and its table slot are then free.
 
-Setup has one multiplier lane, which forms the four products of a component in four consecutive cycles. The sustained
-setup rate is therefore one component every four cycles, flat components included. Headers are taken in the three idle
-input cycles between components, so one-component primitives also run at that rate. A header without components takes
-one input cycle and no coefficient set. In a run of components with ``stp_valid`` held high, ``stp_ready`` is high one
-cycle in four.
+Beats wait in setup's two-entry input buffer, and ``stp_ready`` falls when that buffer is full. A beat is taken when
+setup moves it out of the buffer, at the earliest in the cycle after the beat's transfer. Every rule of this note that
+names a taken beat or header means this step. A component waits while the ring is full, and a header waits while the
+table is full or all four coefficient sets are in use. Every header without ``stp_last`` takes a set, also one whose
+primitive the next header ends with no components. A set can be taken again from the seventh cycle after the one in
+which setup takes the beat that ends its primitive, or from the fifth with ``SETUP_LANES`` = 2. A header with
+``stp_last`` takes one input cycle and no set. A dropped component takes one input cycle and no multiplier cycle, so
+the rates below are for kept components.
+
+With ``SETUP_LANES`` = 1, the default, setup has one multiplier lane, which forms the four products of a component in
+four consecutive cycles. The sustained setup rate is therefore one component every four cycles, flat components
+included. Headers are taken in the three idle input cycles between components, so one-component primitives also run
+at that rate. In a run of components with ``stp_valid`` held high, ``stp_ready`` is high one cycle in four.
+
+With ``SETUP_LANES`` = 2, setup sustains one component every two cycles, also for one-component primitives, and
+``stp_ready`` is high one cycle in two in a run of components.
 
 Warp allocation
 ---------------
 
 Each core has 16 warp slots and a pool of register granules. Closed warps are allocated strictly in closing order, one
-decision per cycle. The oldest closed warp is allocated when its primitive's plane equations are all written,
+decision per cycle. A quad transferred at edge e, while a buffer slot is free and no quad waits in the intake buffer, is
+taken by the packer at edge e+1. A warp that this quad closes is offered to the decision of cycle e+2, unless an older
+closed warp is waiting. The oldest closed warp is allocated when its primitive's plane equations are all written,
 ``CTRL.ENABLE`` is 1, and at least one core fits. Core c fits when it is set in ``CORE_MASK``, it has a free slot and
 its free granules are at least ``GRAN_WARP``. Among the cores that fit, the allocator picks the one with the most free
-granules, the lowest index on a tie, and that core's lowest free slot. The reservation takes ``GRAN_WARP`` granules, which the slot
-keeps until its release, whatever later writes to ``GRAN_WARP`` do.
+granules, the lowest index on a tie, and that core's lowest free slot. The reservation takes ``GRAN_WARP`` granules,
+which the slot keeps until its release, whatever later writes to ``GRAN_WARP`` do.
 
 A release on ``rel_valid[c]`` with slot ``rel_slot[4c+3:4c]`` is sampled at the edge that starts cycle n. If that slot
 of core c holds a reservation made before cycle n, the slot and its granules are freed. Otherwise the release is ignored
@@ -361,7 +375,8 @@ Plane-equation reads
 --------------------
 
 A core reads the plane equation of component i of a warp at (base + i) mod 1024, formed in bits 9:0 of its 16-bit
-request. ``rd_req_ready`` comes from a register: each core has a two-entry request queue.
+request. ``rd_req_ready`` comes from a register, and each core has a two-entry request queue. ``rd_req_ready[c]`` is
+high exactly in the cycles in which fewer than two of core c's reads wait in its queue.
 
 .. list-table:: Read request and return
    :header-rows: 1
@@ -383,13 +398,15 @@ request. ``rd_req_ready`` comes from a register: each core has a two-entry reque
      - y gradient
 
 The entry lives in bank (address mod 4). Each cycle each bank grants one core among those whose oldest waiting request
-targets it, round robin: the pointer moves to the core after the one granted. A setup write to a bank takes the bank for
-that cycle and its reads wait. A read of an entry in the cycle that setup writes it returns the new value. Returns
-to one core come back in request order and carry no tag. An entry that was never written returns an undefined value. ``rd_rsp_valid[c]`` is high for exactly one cycle per read,
-and the cores always accept it. ``rd_rsp_data`` for a core holds its value until that core's next return.
+targets it, round robin: the pointer moves to the core after the one granted, and after a core reset every bank's
+pointer is at core 0. A setup write to a bank takes the bank for that cycle and its reads wait. A read of an entry in
+the cycle that setup writes it returns the new value. Returns to one core come back in request order and carry no
+tag. ``rd_rsp_valid[c]`` is high for exactly one cycle per read, and the cores always accept it. ``rd_rsp_data`` for
+a core holds its value until that core's next return.
 
-An address of 1024 or above returns all zeros, in order and with the same latency as a conflict-free read, and sets
-``RANGE_ERROR[c]`` in ``ERR_STATUS``.
+A read of 1024 or above needs no bank and sets ``RANGE_ERROR[c]`` in ``ERR_STATUS``. It leaves its queue in the first
+cycle k in which it is its core's oldest waiting read, so it waits only for that core's earlier reads, and its return
+of all zeros is driven, in order, from edge k+4.
 
 Read latency. The latency of a read is the number of edges from the edge that samples its request to the edge that
 first drives its return on ``rd_rsp_*``. A read is conflict-free when, in the cycle after its request is sampled, every
@@ -424,9 +441,12 @@ Configuration registers
 The APB3 port follows the usual protocol with wait states. An access starts in the first ``pclk`` cycle in which
 ``apb_psel`` is high and the transfer has not started yet, in the setup or the access phase. ``apb_pready`` is high for
 one cycle per transfer, and ``apb_prdata`` and ``apb_pslverr`` are loaded at the same edge as ``apb_pready`` and hold
-until the next transfer's response. ``apb_prdata`` is zero for writes and errors. Only ``ID`` is in the ``pclk`` domain.
-It is answered with ``apb_pready`` in the cycle after the one in which the access starts, so it has no wait state. Every other register is in the core domain and is reached by a
-request and acknowledge handshake, which takes about four ``pclk`` cycles. An error response writes nothing.
+until the next transfer's response. ``apb_prdata`` is zero for writes and errors. ``ID`` is in the ``pclk`` domain and
+every other register in the core domain. An access to ``ID``, and one whose address is misaligned or unmapped, is
+answered from the ``pclk`` side with ``apb_pready`` in the cycle after the one in which the access starts, so it has
+no wait state and never meets the core reset. Every other access, writes to the read-only core registers included,
+passes through a request and acknowledge handshake to the core domain. At the rated clocks its ``apb_pready`` is high
+in the fourth ``pclk`` cycle after the one in which the access starts. An error response writes nothing.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -500,8 +520,11 @@ refuses, and any core-domain access that meets the core reset.
 
 A write to ``GRAN_CORE`` that is accepted sets every core's free granules to the new value. It is accepted only while
 no core holds a reservation, so no reserved granule is lost or counted twice. A write of ``CTRL``, ``CORE_MASK`` or
-``GRAN_WARP`` performed in cycle n acts on the decisions from cycle n+2 on. Bits written as 1 in ``ERR_STATUS`` are cleared. An error event in
-the same cycle as its clear leaves the bit set.
+``GRAN_WARP`` performed in cycle n acts on the decisions from cycle n+2 on. Bits written as 1 in ``ERR_STATUS`` are
+cleared. An error event in the same cycle as its clear leaves the bit set. A release sampled at the edge that starts
+cycle n makes its ``REL_ERROR`` event in cycle n+2. A read of 1024 or above makes its ``RANGE_ERROR`` event in the
+cycle after the one in which it leaves its queue, and a format error makes its ``SETUP_FORMAT`` event in the second
+cycle after the one in which setup takes the beat.
 
 The register map has revision 0x02. Releases up to 1.2 have revision 0x01: they read ``ID`` as 0x50574C01 and answer
 0x028 with ``apb_pslverr``, like any unmapped address. Addresses 0x02C and above are unmapped in both.
@@ -549,17 +572,26 @@ At power-up both are asserted together.
 ``rst_n`` is the partition's core-clock reset. It is asserted together with the reset of the shader cores, of the
 export source, of the rasterizer and of setup. All of them discard partial launches, outstanding reads, pending
 releases and partial primitives, and the rasterizer and setup restart at one primitive, setup with its header and the
-rasterizer with its first quad. If edge n is the first to sample ``rst_n`` low, ``ras_ready``, ``stp_ready``,
-``rd_req_ready``, ``lch_valid`` and ``rd_rsp_valid`` are low from edge n+2 and ``exp_out_ctl`` is zero from edge n+2.
-They stay so until the second edge after ``rst_n`` is sampled high. The core reset drops every warp, reservation,
-primitive and plane equation in flight, and returns the registers in the core domain to their reset values. Releases
-and export transfers that arrive in that time are ignored. An APB access to a core-domain register that meets the core
-reset ends with ``apb_pslverr``, and nothing is written.
+rasterizer with its first quad. Here edge n is the first ``clk`` edge that samples ``rst_n`` low and edge r the first
+that samples it high. ``ras_ready``, ``stp_ready``, ``rd_req_ready``, ``lch_valid`` and ``rd_rsp_valid`` are low from
+edge n+2 and ``exp_out_ctl`` is zero from edge n+2, and they stay so until edge r+2. The core reset drops every warp,
+reservation, primitive and plane equation in flight, and returns the registers in the core domain to their reset
+values. A read of a ring entry that has not been written since the last core reset returns an undefined value.
 
-``presetn`` resets the APB side only. ``apb_pready`` is low from the second ``pclk`` edge after ``presetn`` is
-sampled low, and no access starts until the third ``pclk`` edge after the internal reset ends. An access in progress ends without a response. If its request has
-already crossed to the core it is performed there exactly once, and it is never replayed. The core keeps running on its last configuration. An access whose ``apb_psel`` is high when the APB side
-leaves reset is started then and completes normally.
+Releases sampled from edge n to edge r+1 have no effect after the reset, and a release sampled at edge r+2 acts. An
+export transfer sampled at edge n still appears on ``exp_out_*`` after edge n+1. Export transfers sampled from edge
+n+1 to edge r+1 are dropped, but the data quarters of one sampled at edge n+1 still load into the second stage. An APB
+access to a core-domain register that meets the core reset ends with ``apb_pslverr``, and nothing is written.
+
+``presetn`` resets the APB side only, and the core keeps running on its last configuration. Here edge j is the first
+``pclk`` edge that samples ``presetn`` low and edge m the first that samples it high. A response loaded at edge j+1
+is still given, so an ``ID`` read that starts in cycle j gets ``apb_pready`` in cycle j+1. ``apb_pready`` is low from
+edge j+2, and an access still in progress then ends without a response. If its request has already crossed to the
+core it is performed there exactly once, and it is never replayed. A core-domain response can still load
+``apb_prdata`` at edge j+2, the edge at which the reset clears ``apb_pready``, so ``apb_prdata`` can change there
+without a response. No access starts from cycle j+1 to cycle m+2. An access whose ``apb_psel`` is high in cycle
+m+3 starts then, whether ``apb_psel`` was held across the reset or raised in any cycle since ``presetn`` rose, and
+completes normally. An ``ID`` read that starts in cycle m+3 gets ``apb_pready`` in cycle m+4.
 
 Neither reset replays, invents or loses a completed access. The handshake is kept consistent as follows. On APB reset
 the request toggle is cleared, and a reset level crosses to the core one ``pclk`` before the clear and ends one
@@ -596,7 +628,7 @@ Requests that meet
    * - APB access meets the core reset
      - ends with ``apb_pslverr``, nothing performed
    * - APB access meets the APB reset
-     - no response; performed at most once, never replayed
+     - answered only if its response loads by edge j+1 of Resets; performed at most once, never replayed
    * - error event and its clear by ``ERR_STATUS`` write in one cycle
      - the bit stays set
    * - ``GRAN_CORE`` write with reservations held
