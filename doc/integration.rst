@@ -4,11 +4,12 @@ Integration notes
 These notes are for the partition that instantiates ``pwl``. The interface specification gives the behaviour at the
 ports; what follows is what the partition must provide around the block, and how it reads the block's views.
 
-The design has one setup lane. The outline, the pins, the supply straps and the scan chains below were read from the
-global route database (``5_1_grt.odb``) of the third route (``route-3``); the closing run (``signoff-3``) was built
-with the same pin order, outline and grid script, and its LEF and pin order came out identical to those of
-``route-3``. The insertion delays, the IR drop and the figures of the Liberty models are from the signed database of
-``signoff-3``. Everything else is fixed by the constraints, the pin order and the power grid script.
+The notes describe release 1.3, which is the ECO database of ``signoff-15`` on release 1.2's signed database. The ECO
+keeps 1.2's die, pins, supply grid, clock tree and scan chains, and the design has one setup lane. The outline, the
+pins and the supply pins below are read from ``views/pwl.lef`` and ``views/pwl.pins``, and the insertion delays and
+the figures of the Liberty models from ``views/1.3/pwl_ss.lib`` and ``views/1.3/pwl_ff.lib``. The 1.3 database of
+``signoff-15`` writes all four byte for byte. The IR drop and the hold slack are from that database's sign-off in
+``signoff-15``. Everything else is fixed by the constraints, the pin order and the power grid script.
 
 Clocks
 ------
@@ -18,46 +19,43 @@ Clocks
 - In scan shift both clocks run at 10 ns and ``test_mode`` is held at 1. ``scan_en`` is 1 while the chains shift and
   0 for capture.
 - Port budgets count from the mean clock arrival at the block's registers. The partition's tree must therefore
-  deliver ``clk`` to the block pin earlier than to its own registers on the other side of a port, by about the mean
-  insertion delay below. The read-in check times its top with an ideal clock at its own registers, so it sees the
-  hold of ``ras_valid`` miss by about the block's insertion delay (by 133.1 ps at SS and 113.9 ps at FF on the ``signoff-3`` views); a parent with a propagated tree
-  that delivers the edge earlier to the block pin does not.
+  deliver ``clk`` to the block pin earlier than to its own registers on the other side of a port, by about the
+  block's mean register arrival. The read-in check times its top with an ideal clock at its own registers, so it sees
+  the hold of ``ras_valid`` miss by about the block's insertion delay (the 1.3 models ask 192.9 ps of hold on
+  ``ras_valid`` at SS and 137.3 ps at FF); a parent with a propagated tree that delivers the edge earlier to the block
+  pin does not.
 
-.. list-table:: Insertion delay from the block pin, ``signoff-3``
+.. list-table:: Insertion delay from the block pin, 1.3 Liberty views (``signoff-15``)
    :header-rows: 1
 
    * - clock
      - corner
      - earliest sink
-     - mean of the registers
      - latest sink
    * - ``clk``
      - SS
-     - 164.2 ps
-     - 335.0 ps
-     - 376.3 ps
+     - 212.7 ps
+     - 428.3 ps
    * - ``clk``
      - FF
-     - 105.6 ps
-     - 206.9 ps
-     - 234.4 ps
+     - 134.5 ps
+     - 260.7 ps
    * - ``pclk``
      - SS
-     - 118.5 ps
-     - 130.7 ps
-     - 139.2 ps
+     - 118.4 ps
+     - 137.8 ps
    * - ``pclk``
      - FF
-     - 73.1 ps
-     - 78.3 ps
-     - 83.2 ps
+     - 72.8 ps
+     - 82.7 ps
 
-The earliest and latest sinks are the rising-edge clock tree arcs of the Liberty models, and the mean is taken over
-the register clock pins as the port budgets count it. All are measured from an ideal edge at the pin. The SRAM clock
-pins tap the tree up to four levels above the register leaves (``flow/scripts/sram_clocks.tcl``), so that the macros'
-50 ps input hold is met behind their staging registers. Behind the port driver of the constraints
-(``BUFx2_ASAP7_75t_R``) sign-off of ``signoff-3`` measured a mean register arrival of 406.8 ps at SS and 231.1 ps at
-FF for ``clk``, so the partition should take the edge at the pin from its own tree.
+The earliest and latest sinks are the rising-edge clock tree arcs of the Liberty models, measured from an ideal edge
+at the pin. The mean register arrival, from which the port budgets count, lies between them. It is not part of the
+models, and the functional SDC among the views refers the port delays to a register clock pin near it. The SRAM clock
+pins tap the tree above the register leaves (``flow/scripts/sram_clocks.tcl``), so that the macros' 50 ps input hold
+is met behind their staging registers. Behind the port driver of the constraints (``BUFx2_ASAP7_75t_R``) every
+register sees the edge later by that driver's delay, so the partition should take the edge at the pin from its own
+tree.
 
 Port budgets
 ------------
@@ -141,13 +139,13 @@ on one leaf. The count, clocks and ports of the chains stay as first stitched, a
 chains whose lengths differ by one flop at most, but the lengths change with each routed database. The scan flop has
 only an inverted output and the chains hold no inverter, so every stage inverts, and a chain of odd length returns
 its input inverted. In the shift mode ``test_mode`` is held at 1, and ``scan_en`` is timed as an input (see Port
-budgets). The scan shift simulation of the ``signoff-3`` netlist, with its chains as reordered after the tree, passed on
-all nine chains (12,489 flops, 1,680 shift cycles).
+budgets). The scan shift simulation of the 1.3 netlist in ``signoff-15``, with its chains as reordered after the tree,
+passed on all nine chains.
 
-All 12,489 scan flops of ``route-3`` are on a chain. Their 12,489 ``SE`` pins and the ``SE`` pins of the 272 clock
-gates are driven from ``scan_en`` through repeaters, with no inversion.
+All 11,405 flops are scan flops on a chain (1.2's synthesis in ``signoff-11``, and the ECO adds no register). Their
+``SE`` pins and the ``SE`` pins of the clock gates are driven from ``scan_en`` through repeaters, with no inversion.
 
-.. list-table:: Scan chains, ``route-3`` (global route)
+.. list-table:: Scan chains of release 1.3, which are 1.2's
    :header-rows: 1
 
    * - chain
@@ -155,46 +153,11 @@ gates are driven from ``scan_en`` through repeaters, with no inversion.
      - ports
      - flops
      - output
-   * - 0
+   * - 0 to 7
      - ``clk``
-     - ``scan_in[0]``, ``scan_out[0]``
-     - 1,552
-     - true
-   * - 1
-     - ``clk``
-     - ``scan_in[1]``, ``scan_out[1]``
-     - 1,551
-     - inverted
-   * - 2
-     - ``clk``
-     - ``scan_in[2]``, ``scan_out[2]``
-     - 1,551
-     - inverted
-   * - 3
-     - ``clk``
-     - ``scan_in[3]``, ``scan_out[3]``
-     - 1,551
-     - inverted
-   * - 4
-     - ``clk``
-     - ``scan_in[4]``, ``scan_out[4]``
-     - 1,551
-     - inverted
-   * - 5
-     - ``clk``
-     - ``scan_in[5]``, ``scan_out[5]``
-     - 1,551
-     - inverted
-   * - 6
-     - ``clk``
-     - ``scan_in[6]``, ``scan_out[6]``
-     - 1,551
-     - inverted
-   * - 7
-     - ``clk``
-     - ``scan_in[7]``, ``scan_out[7]``
-     - 1,551
-     - inverted
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 1,415 or 1,416 each, 11,325 in all
+     - true on a chain of 1,416, inverted on one of 1,415
    * - 8
      - ``pclk``
      - ``scan_in[8]``, ``scan_out[8]``
@@ -215,13 +178,13 @@ Shader cores
 Pins
 ----
 
-In ``route-3`` the die is 218.592 x 138.240 um and the core spans 2.160 to 216.432 um in x and 2.160 to 136.080 um in
-y. The outline follows each synthesis. Signal pins are 0.24 um long at the minimum width of their layer, and
-alternate between two layers along each edge. They are spread evenly over their span and set on a track of their own
-layer, so the spacing varies a little. Positions are measured from the south end of the west and east edges and from
-the west end of the others.
+The die is 215.136 x 136.080 um (``views/pwl.lef``), and the core spans 2.160 to 212.976 um in x and 2.160 to 133.920 um
+in y (27,777.1 um2 in the sign-off of ``signoff-15``). The outline follows each synthesis. Signal pins are 0.24 um long
+at the minimum width of their layer, and alternate between two layers along each edge. They are spread evenly over their
+span and set on a track of their own layer, so the spacing varies a little. Positions are measured from the south end of
+the west and east edges and from the west end of the others.
 
-.. list-table:: Pins, ``route-3`` (global route)
+.. list-table:: Pins, ``views/pwl.pins``
    :header-rows: 1
 
    * - edge
@@ -233,34 +196,34 @@ the west end of the others.
    * - west
      - 303
      - M4, M6
-     - 2.364 to 135.852 um
-     - 0.44 um (0.88 um on one layer)
+     - 2.364 to 133.692 um
+     - 0.43 um (0.87 um on one layer)
      - APB, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``clk``, ``rst_n``,
        rasterizer, setup
    * - east
      - 616
      - M4, M6
-     - 2.268 to 135.952 um
-     - 0.22 um (0.43 um on one layer)
+     - 2.268 to 133.840 um
+     - 0.21 um (0.43 um on one layer)
      - core 0, core 1, ``lch_data``, core 2, core 3
    * - south
      - 272
      - M5, M7
-     - 59.388 to 159.248 um
+     - 57.660 to 157.520 um
      - 0.37 um (0.74 um on one layer)
      - ``exp_in_data[127:0]``, ``exp_in_ctl``, ``exp_in_data[255:128]``
    * - north
      - 272
      - M5, M7
-     - 59.388 to 159.248 um
+     - 57.660 to 157.520 um
      - 0.37 um (0.74 um on one layer)
      - ``exp_out_data[127:0]``, ``exp_out_ctl``, ``exp_out_data[255:128]``
 
 Buses run from bit 0 upward. Each core group on the east edge holds ``rel_valid``, ``rel_slot``, ``rd_req_valid``,
-``rd_req_ready``, ``rd_req_addr``, ``rd_rsp_valid``, ``rd_rsp_data``, ``lch_valid`` and ``lch_ready`` of its core.
-The clock pins are on the west edge on M6, ``clk`` at 47.888 um and ``pclk`` at 38.160 um in ``route-3``. Each export
-output pin has the x and the layer of its input pin on the opposite edge, so the partition can run the bus straight
-through. The pin order file among the views lists every pin with its edge, layer and position.
+``rd_req_ready``, ``rd_req_addr``, ``rd_rsp_valid``, ``rd_rsp_data``, ``lch_valid`` and ``lch_ready`` of its core. The
+clock pins are on the west edge on M6, ``clk`` at 47.184 um and ``pclk`` at 37.584 um. Each export output pin has the x
+and the layer of its input pin on the opposite edge, so the partition can run the bus straight through. The pin order
+file among the views lists every pin with its edge, layer and position.
 
 Supply
 ------
@@ -274,7 +237,7 @@ M7 straps 0.288 um. The center line of the first ``VSS`` strap is 2.0 um from th
 2.656 um on M6 and M7, and each ``VDD`` strap lies 2.0 um beyond its ``VSS`` strap. An M6 or M7 strap therefore
 runs along the upper or east edge of the strap above it. The number and length of the straps follow the outline.
 
-.. list-table:: Supply straps, ``route-3`` (global route)
+.. list-table:: Supply pins, ``views/pwl.lef``
    :header-rows: 1
 
    * - layer
@@ -290,38 +253,27 @@ runs along the upper or east edge of the strap above it. The number and length o
      - 20
      - x = 3.360 to 4.960 um
      - x = 5.360 to 6.960 um
-     - y = 2.151 to 136.089 um
+     - y = 2.151 to 133.929 um
    * - M8
      - horizontal
      - 1.600 um
-     - 13
+     - 13 (``VSS``), 12 (``VDD``)
      - y = 3.360 to 4.960 um
      - y = 5.360 to 6.960 um
-     - x = 2.160 to 216.432 um
-   * - M7
-     - vertical
-     - 0.288 um
-     - 20
-     - x = 4.672 to 4.960 um
-     - x = 6.672 to 6.960 um
-     - y = 3.360 to 134.560 um (``VSS``), 5.360 to 136.560 um (``VDD``)
-   * - M6
-     - horizontal
-     - 0.288 um
-     - 13 (``VSS``), 12 (``VDD``)
-     - y = 4.672 to 4.960 um
-     - y = 6.672 to 6.960 um
-     - x = 2.400 to 213.120 um (``VSS``), 2.592 to 213.312 um (``VDD``)
+     - x = 2.160 to 212.976 um
 
-Each M7 strap ends at the outermost M8 straps of its net, and each M6 strap at the outermost M5 straps of its net.
-The top ``VDD`` strap on M8 (y = 134.960 to 136.560 um) has no M6 strap under it, because that strap would lie at
-y = 136.272 to 136.560 um, beyond the core edge at 136.080 um.
+By the grid script the first M7 straps lie at x = 4.672 to 4.960 um (``VSS``) and 6.672 to 6.960 um (``VDD``), and
+the first M6 straps at y = 4.672 to 4.960 um and 6.672 to 6.960 um. Each M7 strap ends at the outermost M8 straps of
+its net, and each M6 strap at the outermost M5 straps of its net. The obstructions cover both layers, so the views do
+not give their straps. The top ``VSS`` strap on M8
+(y = 132.960 to 134.560 um) reaches past the core edge at 133.920 um, and an M6 strap under it would lie at
+y = 134.272 to 134.560 um, beyond that edge.
 
 The specification allows 3% of static drop per rail, and the drops of the block and of the partition add. With an
-ideal supply on its 20 M9 pins per rail, the block's own static drop in ``signoff-3`` is 1.50% on ``VDD`` (10.5 mV of
-0.7 V) and 1.83% on ``VSS`` (12.8 mV), worst at the even quad-buffer regfile (53.4, 51.5 um). That leaves the partition
-1.50% on ``VDD`` and 1.17% on ``VSS`` up to the block's pins. These figures use 3.0 mW per attribute bank and 1.8 mW
-per regfile, which are estimates, and the power of the workload run at TT (50.5 mW in all).
+ideal supply on its 20 M9 pins per rail, the block's own static drop on the 1.3 database is 1.69% on ``VDD`` and
+1.52% on ``VSS`` of the 0.7 V supply (sign-off of ``signoff-15``). That leaves the partition 1.31% on ``VDD`` and
+1.48% on ``VSS`` up to the block's pins. These figures use 3.0 mW per attribute bank and 1.8 mW per regfile, which
+are estimates, and the power of the workload run at TT (50.6 mW in all).
 
 SRAM views
 ----------
@@ -380,9 +332,9 @@ the clock port's driver into every arc (44 ps on the clock-to-output of ``apb_pr
 both corners loaded in one session the fast model would get the slow delays, so each corner has a session of its own.
 The models carry no on-chip variation derate, since ``write_timing_model`` leaves the session's derates out (the SS
 model of ``signoff-1`` came out the same with and without them). The partition's derates then apply to the block's
-delay arcs like any cell's, and its setup and hold arcs carry none. The views under ``views/`` are those of
-``signoff-3``: the SS model gives ``apb_pready`` a clock-to-output of 348 to 579 ps over its load table, and the FF
-model 184 to 290 ps, with the insertion delay above included.
+delay arcs like any cell's, and its setup and hold arcs carry none. The 1.3 SS model gives ``apb_pready`` a rising
+clock-to-output of 316 to 548 ps over its load table, and the FF model 167 to 273 ps, with the insertion delay above
+included.
 
 ``make read-in`` reads the views as the partition would, with no edits. It checks that the ports of the netlist
 equal the pins of the LEF and of both Liberty files, with their directions, and that every input has a setup arc and
@@ -392,11 +344,11 @@ the macro and the registers, and times each register through the block's arcs at
 Any warning or error fails it, and so does a path that is missing or unconstrained. ``make read-in-bad-inputs`` shows
 it failing on a LEF with ``ras_valid`` renamed and on an SS model without the setup arc of ``ras_valid``.
 
-The netlist, SPEF and functional SDC of ``signoff-1`` were also read flat once in ``sta`` at SS, with no warning
-beyond the kit's own, and gave a worst setup slack of +31.3 ps, as in sign-off. Not checked yet: routing into the
+Not checked on the 1.3 views: a flat read of the netlist, SPEF and functional SDC in ``sta`` (made once at SS on the
+views of ``signoff-1``, with no warning beyond the kit's own and sign-off's worst setup slack), routing into the
 block's pins under the full-cover obstruction, merging the GDS at the partition, and flat timing at FF. The block
-leaves +7.4 ps of hold slack at its worst endpoint (sign-off of ``signoff-4``, FF), which is all the room that flat
-timing at the partition has before an internal hold path misses.
+leaves +6.7 ps of hold slack at its worst endpoint (sign-off of the 1.3 database in ``signoff-15``), which is all the
+room that flat timing at the partition has before an internal hold path misses.
 
 Release 1.3
 -----------
