@@ -61,10 +61,10 @@ Units
 Data flow
 ---------
 
-Quads enter at the west edge through the intake and go to the packer. The packer takes a quad only after setup has taken
-the header of the quad's primitive, so its primitive count never passes setup's header count. It writes one quad per
-cycle into the quad buffer and closes warps at eight quads, at a tile change and at the end of a primitive. A closed warp
-takes its tile's issue ticket and joins the closed-warp queue.
+Quads enter at the west edge through the intake and go to the packer. The intake accepts a quad only after setup has
+taken the header of the quad's primitive, so the packer's primitive count never passes setup's header count. The packer
+writes one quad per cycle into the quad buffer and closes warps at eight quads, at a tile change and at the end of a
+primitive. A closed warp takes its tile's issue ticket and joins the closed-warp queue.
 
 Setup takes a header beat with the four barycentric coefficients, then one beat per component. One multiplier lane forms
 the products d1*a, d2*b, d1*c and d2*d in turn, one per cycle, and the first product of each gradient waits a cycle in a
