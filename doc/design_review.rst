@@ -6,7 +6,7 @@ Each fault below was shown with a concrete failing case, and the plan was change
 (``+test=NAME``) or the flow run that covers the fault. A second review of the plan gave the cases marked R2.
 
 A review of the one-lane setup unit against the specification gave the cases marked S. For S-1 and S-2 the RTL is
-kept and the specification's text is still to be changed. S-3 to S-5 are points that agree, listed with the runs
+kept and the specification states what it does. S-3 to S-5 are points that agree, listed with the runs
 that hold them.
 
 The control-storage changes of release 1.1 (the plan's section on them) were reviewed the same way, on the
@@ -130,7 +130,7 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
        header was taken, and ``stp_ready`` is low for four cycles. The specification said that only a header with
        components takes a set, which allows no wait here.
      - low
-     - The specification is to say that every header without ``stp_last`` takes a set, because setup cannot tell at
+     - The specification says that every header without ``stp_last`` takes a set, because setup cannot tell at
        the header that no component follows. A header with ``stp_last`` takes none, but like any header it waits
        while all four are held.
      - ``small``: this string of headers just after reset, with ``stp_ready`` judged in every cycle by
@@ -140,7 +140,7 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
        one per cycle and ``stp_ready`` stays high. The specification gives one cycle in four for a run of components
        and does not say when a dropped beat is taken.
      - low
-     - The specification is to say that a dropped component takes one input cycle and no multiplier cycle, and that
+     - The specification says that a dropped component takes one input cycle and no multiplier cycle, and that
        the one-in-four rule is for kept components.
      - ``small``: two components with no primitive open in the same string, judged by ``pwl_tb_setup_lane``
    * - S-3
@@ -149,7 +149,7 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
        take four cycles each and headers without components one cycle each. A beat is taken at the earliest in the
        cycle after its transfer, which the specification does not state.
      - none
-     - The specification is to state the earliest take, since the exact ``stp_ready`` depends on it.
+     - The specification states the earliest take, since the exact ``stp_ready`` depends on it.
      - every run, by ``pwl_tb_setup_lane``: ``stp_ready`` against a model of the two-entry buffer in each cycle from a
        core reset to the 64th header or the 1024th component, after which a full table or ring could explain a wait
    * - S-4
@@ -338,8 +338,9 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
      - The APB-reset text of 1.2 puts the first access one edge late, calls an ``ID`` read that meets the reset
        unanswered although it can be answered, and lets ``apb_prdata`` load without ``apb_pready`` in the reset.
      - low
-     - Not changed in 1.3. The text predates this release and the bench's ``reset_apb`` run accepts the observed
-       timing within its window.
+     - The specification counts the APB reset from the first edge that samples ``presetn`` high, answers an ``ID``
+       read whose response loads before ``apb_pready`` is cleared, and states that ``apb_prdata`` can change at the
+       edge that clears ``apb_pready``.
      - ``reset_apb``: an ``ID`` read held across an APB reset at nine start points
    * - E-17
      - A 1.2 net that gains a new load far from its driver keeps its 1.2 driver, which the repair may not touch.

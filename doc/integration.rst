@@ -113,8 +113,9 @@ minimum delay is 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and every output 
 wire from each to its first synchronizer stage is bounded to 1,250 ps and has no hold check. In the shift mode
 ``test_mode`` is held at 1, and every other port gets half of the 10 ns period (5,000 ps) against the clock of the
 logic behind it, the reset pins included. ``scan_en`` switches between shift and capture and is not held, so it is
-timed as an input of ``clk`` with the same 5,000 ps. The 80 flops of the ``pclk`` chain see it through the bound of
-one core period on the clock crossings, which is 10 ns in this mode.
+timed as an input of both clocks with the same 5,000 ps. Its paths to the 80 flops of the ``pclk`` chain and to the
+test enables of the two ``pclk`` clock gates are checked for setup and hold against ``pclk``, and those to the
+``clk`` flops and gates against ``clk``.
 
 Resets
 ------

@@ -119,8 +119,9 @@ first stage. The scan flop has only an inverted output, so the chains invert. On
 are stitched again along the tree (``flow/scripts/scan_reorder.tcl``), so that a scan link joins two flops on one leaf
 or on two leaves that hang from the same net, with the chain count, clocks, ports, lengths and synchronizer pairs kept.
 The ``shift`` mode runs every clock at 10 ns with ``test_mode`` held at 1. ``scan_en`` is timed there as an input of
-``clk`` with half the period on each side, so the scan enable tree has setup and hold checks. The pclk chain's 80 flops
-see it through the clock crossing's one-period bound.
+both ``clk`` and ``pclk``, with half the period on each side. Every endpoint of the scan enable tree therefore has
+setup and hold checks against its own clock, the pclk chain's 80 flops and the test enables of the two ``pclk`` clock
+gates included, and the crossing exceptions cover only the other clock's launch.
 
 Clock tree
 ----------
