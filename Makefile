@@ -507,6 +507,44 @@ leaf-check-bad:
 		FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit flow/scripts/clock_leaf.tcl > $(ECO_WORK)/leaf_bad.log 2>&1)
 	grep "^clock_leaf: over the limit" $(ECO_WORK)/leaf_bad.log
 
+# SCAN ENABLE HOLD
+# Shift-mode hold from scan_en at the pclk endpoints of a signed database, on its sign-off run's parasitics, each
+# corner in a session of its own. The bad input adds a hold false path from scan_en to pclk, which must fail.
+SCAN_ENABLE_ODB ?= $(SIGNED_ODB)
+SCAN_ENABLE_SPEF ?= $(abspath build/signoff/pwl/parasitics)
+SCAN_ENABLE_WORK := build/scan_enable_hold
+SCAN_ENABLE_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_enable_hold.tcl HOLD_ODB=$(abspath $(SCAN_ENABLE_ODB))
+
+.PHONY: scan-enable-hold scan-enable-hold-bad
+scan-enable-hold:
+	for corner in SS FF; do \
+		$(SCAN_ENABLE_RUN) RUN_LOG_NAME_STEM=scan_enable_hold_$$corner HOLD_CORNER=$$corner \
+			HOLD_SPEF=$(SCAN_ENABLE_SPEF)/$$corner.spef HOLD_SDC=$(CURDIR)/constraints/pwl.sdc || exit 1; \
+	done
+
+scan-enable-hold-bad:
+	mkdir -p $(SCAN_ENABLE_WORK)
+	{ cat constraints/pwl.sdc; echo 'set_false_path -hold -from [get_ports scan_en] -to [get_clocks pclk]'; } \
+		> $(SCAN_ENABLE_WORK)/pwl_no_hold.sdc
+	! $(SCAN_ENABLE_RUN) RUN_LOG_NAME_STEM=scan_enable_hold_bad HOLD_CORNER=FF HOLD_SPEF=$(SCAN_ENABLE_SPEF)/FF.spef \
+		HOLD_SDC=$(abspath $(SCAN_ENABLE_WORK))/pwl_no_hold.sdc
+	@echo "scan-enable-hold-bad: the missing hold check was caught"
+
+# INTEGRATION FIGURES
+# The figures that the integration notes take from a signed database, each corner in a session of its own. The lines
+# start with integration_figures.
+FIGURES_DB ?= $(STATUS_ODB)
+FIGURES_SPEF_DIR ?= $(abspath build/signoff/pwl_eco/parasitics)
+
+.PHONY: integration-figures
+integration-figures:
+	for corner in SS FF; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/integration_figures.tcl RUN_LOG_NAME_STEM=integration_figures_$$corner \
+			FIGURES_ODB=$(abspath $(FIGURES_DB)) FIGURES_CORNER=$$corner FIGURES_SPEF=$(FIGURES_SPEF_DIR)/$$corner.spef \
+			FIGURES_SDC=$(CURDIR)/constraints/pwl.sdc || exit 1; \
+	done
+	grep -h "^integration_figures" $(WORK)/logs/asap7/pwl/base/integration_figures_*.log
+
 # Timing of 1.2's signed database and the ECO's, each corner in a session of its own on the flow's extraction: the
 # worst slack, the allocator's loop at SS and the paths through new cells. The lines start with eco_timing.
 .PHONY: eco-timing
