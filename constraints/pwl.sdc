@@ -70,14 +70,15 @@ if {$mode eq "shift"} {
     # The scan enable switches between shift and capture. It reaches the chains of both clocks and the test enables
     # of the pclk clock gates, so it is timed against each clock, and every endpoint gets setup and hold from its own
     # clock. The crossing exceptions below then cover only the other clock's launch.
-    # Once a port has delays referenced to two clocks, a later set_input_delay can only merge into them. The flow's
-    # own shift check therefore keeps the flow's maximum of 0 on scan_en, so that its functional constraints read
-    # back unchanged. The minimum, which sets hold, is 0 in every case.
+    # Both delays of scan_en are set with -add_delay, because OpenSTA crashes after a delay with a reference pin is
+    # deleted, and a plain set_input_delay deletes the other clock's. Added delays merge, so a later read can only
+    # widen them. The flow's own shift check therefore keeps the flow's maximum of 0 on scan_en, so that its
+    # functional constraints read back unchanged. The minimum, which sets hold, is 0 in every case.
     set scan_enable_budget $shift_budget
     if {[info exists ::env(FLOW_SHIFT_CHECK)]} {
         set scan_enable_budget 0
     }
-    constrain_ports $core_clock [get_ports scan_en] {} $scan_enable_budget $scan_enable_budget
+    constrain_ports $core_clock [get_ports scan_en] {} $scan_enable_budget $scan_enable_budget -add_delay
     constrain_ports $apb_clock [get_ports scan_en] {} $scan_enable_budget $scan_enable_budget -add_delay
     constrain_ports $apb_clock \
         [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[8]}] \
@@ -109,7 +110,8 @@ if {$mode eq "shift"} {
         # The test controls change only between test phases. The flow times them from the clock edge, so that
         # the scan enable tree is built and the shift paths are repaired; sign-off holds them by case analysis.
         # scan_en is timed against both clocks, as in the shift mode.
-        constrain_ports $core_clock [get_ports {scan_en test_mode}] {} 0 0
+        constrain_ports $core_clock [get_ports test_mode] {} 0 0
+        constrain_ports $core_clock [get_ports scan_en] {} 0 0 -add_delay
         constrain_ports $apb_clock [get_ports scan_en] {} 0 0 -add_delay
     }
 
