@@ -26,17 +26,32 @@ namespace eval port_hold {
     }
 
     # Input delays that set a minimum, as {value options} pairs. write_sdc gives every one -add_delay, and a single
-    # line without -min or -max where both are equal.
+    # line without -min or -max where both are equal. A port with delays on two clocks (scan_en) is left out, because
+    # a set_input_delay there merges into its delays and could not restore them. Its names go to the variable shared.
+    variable shared {}
+
     proc min_input_delays {text} {
-        set found {}
+        variable shared
+        set delays {}
+        set clocks {}
         foreach line [split $text "\n"] {
             if {![string match {set_input_delay *} $line]} {
                 continue
             }
-            if {![regexp {^set_input_delay (-?[0-9]+\.[0-9]+) (-clock .* -add_delay .*)$} $line -> value options]} {
+            if {![regexp {^set_input_delay (-?[0-9]+\.[0-9]+) (-clock \[get_clocks \{([^\}]+)\}\] .*-add_delay .*\[get_ports \{([^\}]+)\}\])$} \
+                      $line -> value options clock port]} {
                 error "port_hold: input delay not read: $line"
             }
+            dict set clocks $port $clock 1
             if {![regexp { -max } $options]} {
+                lappend delays [list $value $options $port]
+            }
+        }
+        set shared [lsort [dict keys [dict filter $clocks script {port names} {expr {[dict size $names] > 1}}]]]
+        set found {}
+        foreach delay $delays {
+            lassign $delay value options port
+            if {$port ni $shared} {
                 lappend found [list $value $options]
             }
         }
@@ -44,6 +59,19 @@ namespace eval port_hold {
             error "port_hold: the constraints set no minimum input delay"
         }
         return $found
+    }
+
+    # Worst hold slack of each port left out, in ps
+    proc shared_paths {} {
+        variable shared
+        foreach port $shared {
+            foreach corner {slow fast} {
+                set worst [lindex [find_timing_paths -path_delay min -corner $corner -from [get_ports $port] \
+                                       -sort_by_slack] 0]
+                puts [format "port_hold: %s has delays on two clocks and keeps them, %s: worst hold %.2f ps" \
+                          $port $corner [sta::time_sta_ui [$worst slack]]]
+            }
+        }
     }
 
     # Lowered by -add_delay, which keeps the smaller minimum on the same clock edge and reference pin.
@@ -99,6 +127,7 @@ namespace eval port_hold {
         variable setup_guard
         set before [write_constraints port_hold_before.sdc]
         set delays [min_input_delays $before]
+        shared_paths
         lower $delays $margin
         unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
         repair_timing -hold -hold_margin 0 -setup_margin $setup_guard -verbose
