@@ -500,7 +500,9 @@ Hold after routing
 ------------------
 
 The flow repairs hold against the global router's estimate, with a 10 ps margin (``HOLD_SLACK_MARGIN``), and from
-release 1.1 it repairs port paths to 20 ps after global route (``flow/scripts/port_hold.tcl``). What the extraction
+release 1.1 it repairs port paths to 20 ps after global route (``flow/scripts/port_hold.tcl``). ``scan_en`` is left
+out of that step, because its delays refer to both clocks and cannot be set back once lowered, so its paths keep the
+10 ps margin. What the extraction
 takes beyond that margin is left to the ECO. ``make hold-drift`` compares each endpoint's hold slack after global
 route, which the flow's repair sees, with its slack on the pre-ECO run's extraction, per path class.
 
