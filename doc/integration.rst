@@ -8,8 +8,12 @@ The notes describe release 1.3, which is the ECO database of ``signoff-15`` on r
 keeps 1.2's die, pins, supply grid, clock tree and scan chains, and the design has one setup lane. The outline, the
 pins and the supply pins below are read from ``views/pwl.lef`` and ``views/pwl.pins``, and the insertion delays and
 the figures of the Liberty models from ``views/1.3/pwl_ss.lib`` and ``views/1.3/pwl_ff.lib``. The 1.3 database of
-``signoff-15`` writes all four byte for byte. The IR drop and the hold slack are from that database's sign-off in
-``signoff-15``. Everything else is fixed by the constraints, the pin order and the power grid script.
+``signoff-15`` writes all four byte for byte, and 1.2's database in ``signoff-16`` writes the same LEF and pin order.
+The IR drop and the hold slack are from the 1.3 database's sign-off in ``signoff-15``. The figures that only a
+database holds (mean register arrival, clock gates, M6 and M7 straps, chain lengths) are from 1.2's signed database in
+``signoff-16`` (``make integration-figures``, sign-off and the scan shift simulation), whose tree, grid and chains
+are built by the same stages as those under 1.3. Everything else is fixed by the constraints, the pin order and the
+power grid script.
 
 Clocks
 ------
@@ -32,26 +36,32 @@ Clocks
      - corner
      - earliest sink
      - latest sink
+     - mean register arrival behind the port driver
    * - ``clk``
      - SS
      - 212.7 ps
      - 428.3 ps
+     - 434.4 ps
    * - ``clk``
      - FF
      - 134.5 ps
      - 260.7 ps
+     - 247.9 ps
    * - ``pclk``
      - SS
      - 118.4 ps
      - 137.8 ps
+     - 171.2 ps
    * - ``pclk``
      - FF
      - 72.8 ps
      - 82.7 ps
+     - 94.2 ps
 
 The earliest and latest sinks are the rising-edge clock tree arcs of the Liberty models, measured from an ideal edge
-at the pin. The mean register arrival, from which the port budgets count, lies between them. It is not part of the
-models, and the functional SDC among the views refers the port delays to a register clock pin near it. The SRAM clock
+at the pin. The mean register arrival is the one from which the port budgets count, with the constraints' port driver
+(``BUFx2_ASAP7_75t_R``) ahead of the clock pin, as sign-off of 1.2 in ``signoff-16`` measured it. It is not part of
+the models, and the functional SDC among the views refers the port delays to a register clock pin near it. The SRAM clock
 pins tap the tree above the register leaves (``flow/scripts/sram_clocks.tcl``), so that the macros' 50 ps input hold
 is met behind their staging registers. Behind the port driver of the constraints (``BUFx2_ASAP7_75t_R``) every
 register sees the edge later by that driver's delay, so the partition should take the edge at the pin from its own
@@ -141,12 +151,13 @@ chains whose lengths differ by one flop at most, but the lengths change with eac
 only an inverted output and the chains hold no inverter, so every stage inverts, and a chain of odd length returns
 its input inverted. In the shift mode ``test_mode`` is held at 1, and ``scan_en`` is timed as an input (see Port
 budgets). The scan shift simulation of the 1.3 netlist in ``signoff-15``, with its chains as reordered after the tree,
-passed on all nine chains.
+passed on all nine chains, and so did that of 1.2's netlist in ``signoff-16`` (1,544 shift cycles).
 
 All 11,405 flops are scan flops on a chain (1.2's synthesis in ``signoff-11``, and the ECO adds no register). Their
-``SE`` pins and the ``SE`` pins of the clock gates are driven from ``scan_en`` through repeaters, with no inversion.
+``SE`` pins and the ``SE`` pins of the 335 clock gates are driven from ``scan_en`` through repeaters, with no
+inversion.
 
-.. list-table:: Scan chains of release 1.3, which are 1.2's
+.. list-table:: Scan chains, 1.2's database in ``signoff-16``
    :header-rows: 1
 
    * - chain
@@ -154,11 +165,16 @@ All 11,405 flops are scan flops on a chain (1.2's synthesis in ``signoff-11``, a
      - ports
      - flops
      - output
-   * - 0 to 7
+   * - 0, 1, 3, 4, 6
      - ``clk``
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - 1,415 or 1,416 each, 11,325 in all
-     - true on a chain of 1,416, inverted on one of 1,415
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,416
+     - true
+   * - 2, 5, 7
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 1,415
+     - inverted
    * - 8
      - ``pclk``
      - ``scan_in[8]``, ``scan_out[8]``
@@ -238,7 +254,7 @@ M7 straps 0.288 um. The center line of the first ``VSS`` strap is 2.0 um from th
 2.656 um on M6 and M7, and each ``VDD`` strap lies 2.0 um beyond its ``VSS`` strap. An M6 or M7 strap therefore
 runs along the upper or east edge of the strap above it. The number and length of the straps follow the outline.
 
-.. list-table:: Supply pins, ``views/pwl.lef``
+.. list-table:: Supply straps, pins from ``views/pwl.lef``, M7 and M6 from 1.2's database in ``signoff-16``
    :header-rows: 1
 
    * - layer
@@ -262,18 +278,31 @@ runs along the upper or east edge of the strap above it. The number and length o
      - y = 3.360 to 4.960 um
      - y = 5.360 to 6.960 um
      - x = 2.160 to 212.976 um
+   * - M7
+     - vertical
+     - 0.288 um
+     - 20
+     - x = 4.672 to 4.960 um
+     - x = 6.672 to 6.960 um
+     - y = 3.360 to 134.560 um (``VSS``), 5.360 to 125.760 um (``VDD``)
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 12
+     - y = 4.672 to 4.960 um
+     - y = 6.672 to 6.960 um
+     - x = 2.400 to 210.160 um (``VSS``), 2.592 to 212.160 um (``VDD``)
 
-By the grid script the first M7 straps lie at x = 4.672 to 4.960 um (``VSS``) and 6.672 to 6.960 um (``VDD``), and
-the first M6 straps at y = 4.672 to 4.960 um and 6.672 to 6.960 um. Each M7 strap ends at the outermost M8 straps of
-its net, and each M6 strap at the outermost M5 straps of its net. The obstructions cover both layers, so the views do
-not give their straps. The top ``VSS`` strap on M8
-(y = 132.960 to 134.560 um) reaches past the core edge at 133.920 um, and an M6 strap under it would lie at
-y = 134.272 to 134.560 um, beyond that edge.
+Each M7 strap ends at the outermost M8 straps of its net, and each M6 strap at the outermost M5 straps of its net.
+The top ``VSS`` strap on M8 (y = 132.960 to 134.560 um) has no M6 strap under it, because that strap would lie at
+y = 134.272 to 134.560 um, beyond the core edge at 133.920 um. The M6 and M7 straps are under the obstructions, so
+the views do not show them.
 
 The specification allows 3% of static drop per rail, and the drops of the block and of the partition add. With an
 ideal supply on its 20 M9 pins per rail, the block's own static drop on the 1.3 database is 1.69% on ``VDD`` and
-1.52% on ``VSS`` of the 0.7 V supply (sign-off of ``signoff-15``). That leaves the partition 1.31% on ``VDD`` and
-1.48% on ``VSS`` up to the block's pins. These figures use 3.0 mW per attribute bank and 1.8 mW per regfile, which
+1.52% on ``VSS`` of the 0.7 V supply (sign-off of ``signoff-15``). 1.2's database in ``signoff-16`` gives the same,
+11.8 mV and 10.7 mV, both worst at the odd quad-buffer regfile (51.7, 83.9 um). That leaves the partition 1.31% on
+``VDD`` and 1.48% on ``VSS`` up to the block's pins. These figures use 3.0 mW per attribute bank and 1.8 mW per regfile, which
 are estimates, and the power of the workload run at TT (50.6 mW in all).
 
 SRAM views

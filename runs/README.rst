@@ -402,3 +402,13 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - SIGNOFF PASS pwl_eco, 31 checks, record 20 of 20
      - 8,956 um2, die 29,276
+   * - `signoff-16 <signoff-16.rst>`_, ``make signoff`` from an empty build at 372c391, then ``make signoff-check``
+       with the views of 207b663
+     - 1.2 with ``scan_en`` timed against ``pclk``; 1.2's sign-off failed only on the old views, then passed; the
+       1.3 ECO stopped in its corner patch
+     - +29.6 (1.2)
+     - 0.0
+     - +5.1
+     - 0
+     - SIGNOFF PASS pwl, 29 checks, every script, after the views; no 1.3 database
+     - 8,946 um2 (1.2), die 29,276

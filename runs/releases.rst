@@ -103,6 +103,12 @@ df06d1f in the build where 1.2 had just been rebuilt from an empty folder and si
 build had its ECO branch killed for memory, so 1.3 has not yet passed in one ``make signoff`` from an empty build.
 Commit 7d03fc9 holds its ``runs/signoff.csv`` row, and release-1.3 is its release run.
 
+From d525f51 the shift mode times ``scan_en`` against ``pclk`` as well, so that its paths to the ``pclk`` chain and
+the ``pclk`` clock gates have hold checks. signoff-16 rebuilt 1.2 from an empty folder with that constraint at
+372c391. The layout changed by one port-path hold buffer, so sign-off failed on the committed Liberty views, and
+passed with every script once they were committed (207b663). The 1.3 ECO on that database stopped in its corner
+patch, so release 1.3 stays signoff-15's database, from before the constraint.
+
 Continuous integration
 ----------------------
 
@@ -158,3 +164,6 @@ Every time below is from a clean clone with an empty HOME.
    * - 7d03fc9
      - release 1.3's release run on 14 threads
      - 18 min 14 s, passed
+   * - 372c391
+     - the synthesis and placement of ``make signoff`` on 14 threads
+     - 12 min 52 s, passed

@@ -136,3 +136,30 @@ each keeps its check against the ``clk`` launch.
    * - power on the workload at TT
      - 50.6 mW
      - 50.6 mW
+
+Release 1.3: the ECO on the new 1.2 database
+--------------------------------------------
+
+``make status-eco`` ran beside 1.2's sign-off. The edit gave status-eco-3's counts (209 cells and nets for 44
+roots, 117 cells removed, 29 isolation buffers), and hold through the new cells was +34.7 ps at FF in both modes.
+The first route session of 470 nets left 17 violations, which named 30 held nets, among them the clock nets
+``clknet_1_0__leaf_u_attr_store.gen_slot[3].base_clk``, ``clknet_3_4__leaf_clk`` and two ``clk_regs`` leaves. The
+second session routed 500 nets to 0 violations. The router's whole-block check then confirmed 141 of its 145 new
+markers, most of them corner spacing between a new wire and a held one (status-eco-3 had 118). The corner patch
+lengthened 67 wire ends and then stopped::
+
+    Error: status_eco_corners.tcl, 117 eco: no wire end found for the marker {Corner Spacing} M3 141966 20059
+        141984 20059 {net:clknet_1_0__leaf_u_attr_store.gen_slot\[3\].base_clk
+        net:clknet_0_u_attr_store.gen_slot\[2\].base_clk}
+
+The marker lies between two clock nets, the first rerouted in the second session. The patch looks for the end of a
+new wire that it can lengthen past the held wire's end, and finds none here. The cause is not known yet, and no
+database of 1.3 was written, so ``make signoff-eco`` did not run and ``make signoff`` exited 2 after 161 min. The
+item is listed as ``status-eco`` in ``signoff/pending``. Release 1.3 stays the database of signoff-15.
+
+Not run
+-------
+
+- ``make signoff`` at 207b663 from an empty build, which would show that the committed Liberty views come out
+  unchanged.
+- The 1.3 sign-off with the ``scan_en`` constraint, and ``make scan-enable-hold`` on a 1.3 database.

@@ -4,19 +4,19 @@ pwl,bench_quad_rate_pct,100
 pwl,bench_read_rate_pct,100
 pwl,bench_setup_cycles_per_component,4
 pwl,bench_warp_rate_pct,100
-pwl,cell_area_um2,8945.75
+pwl,cell_area_um2,8945.65
 pwl,core_area_um2,27777.1
 pwl,die_area_um2,29275.7
-pwl,excepted_endpoints,464
+pwl,excepted_endpoints,23780
 pwl,exceptions,8
-pwl,hold_slack_ns,0.006694
+pwl,hold_slack_ns,0.005055
 pwl,max_delays_ns,11.25
 pwl,period_ns,1.25
-pwl,power_mw,50.648
-pwl,setup_slack_ns,0.030799
+pwl,power_mw,50.6494
+pwl,setup_slack_ns,0.029581
 pwl,synth_cells,54230
 pwl,timed_endpoints,60882
-pwl,wire_length_um,536880
+pwl,wire_length_um,536825
 pwl_eco,bench_cycles,8304
 pwl_eco,bench_quad_rate_pct,100
 pwl_eco,bench_read_rate_pct,100
