@@ -167,3 +167,6 @@ Every time below is from a clean clone with an empty HOME.
    * - 372c391
      - the synthesis and placement of ``make signoff`` on 14 threads
      - 12 min 52 s, passed
+   * - 70a3f67
+     - nothing, the machine otherwise idle
+     - 9 min 57 s, passed
