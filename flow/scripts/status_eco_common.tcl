@@ -462,13 +462,17 @@ namespace eval status_eco {
         return $confirmed
     }
 
-    # The router's reports escape brackets in names that the database keeps without escapes.
+    # A name can come escaped as the database keeps it, or unescaped from a parsed Tcl list (the router's markers), in
+    # which case the brackets need their escapes back.
     proc find_net {block name} {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ {}} $name]]
+        set plain [string map {\\ {}} $name]
+        foreach candidate [list $name $plain [string map {[ {\[} ] {\]}} $plain]] {
+            set net [$block findNet $candidate]
+            if {$net ne "NULL"} {
+                return $net
+            }
         }
-        return $net
+        return NULL
     }
 
     # Held nets in a marker: those that it names, or else those with a wire shape within 50 nm of its box

@@ -13,7 +13,7 @@ foreach list {eco_changed_nets.txt eco_route_extra.txt} {
     }
     set file [open $::env(RESULTS_DIR)/$list]
     foreach name [split [read $file] "\n"] {
-        set net [$block findNet [string map {\\ {}} $name]]
+        set net [status_eco::find_net $block $name]
         if {$name ne "" && $net ne "NULL"} {
             dict set changed [$net getName] $net
         }
