@@ -275,7 +275,8 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
      - The specification defines it: an access performed in cycle k meets the reset when edge k-1 samples ``rst_n``
        low. At the pins, an access wholly inside the reset answers with an error, one wholly outside is performed, and
        either is allowed otherwise.
-     - ``reset_core``: 15 ``STATUS`` reads from 30 cycles before to 44 after a reset of minimum length
+     - ``reset_core``: 15 ``STATUS`` reads from 30 cycles before to 44 after a reset of minimum length, and two
+       inside a reset of 128 cycles
    * - E-8
      - The cones end on 1.2 nets that then gain a pin and are routed again (``any_reserved``, the 64
        ``free_slot_q`` nets, the fit check's configuration registers) but stay dont_touch. A detour of one of them
@@ -365,12 +366,22 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
        minimum length. The specification's pin rule allows either answer there, since it leaves the crossing's
        cycles open, so the check rests on this RTL's crossing delay.
      - low
-     - Open. Found in the bench's reading for E-18, not changed.
-     - None
+     - The bench counts the ``clk`` edges of each access that sample ``rst_n`` low and high. A ``STATUS`` or
+       ``CTRL`` read with ``rst_n`` low at every edge must end with ``apb_pslverr``, and one with ``rst_n`` high at
+       every edge must be performed. Either answer is accepted in between, and an answer there must match the
+       model on one side of the reset. Two reads inside a reset of 128 cycles join the 15 around a reset of
+       minimum length, and the run fails unless reads inside, clear of and across the reset all occur.
+     - ``reset_core``, 50 seeds. It fails on RTL variants that answer a ``STATUS`` read that meets the reset
+       without ``apb_pslverr``, with data 0 or 0x1F, or that refuse one clear of the reset. The earlier 1.3 bench
+       passes the last of them.
    * - E-20
      - The bench's granule change (``config``, ``reset_core``) polls ``STATUS`` in step 3 but never reads
        ``CTRL``, which the sequence's step 3 asks for, so the bench does not run the sequence as software is told
        to.
      - low
-     - Open. Found in the bench's reading for E-18, not changed.
-     - None
+     - Step 3 reads ``STATUS`` and then ``CTRL`` until one pair without ``apb_pslverr`` reads 0 in bits 3:0 and in
+       ``CTRL``. A ``CTRL`` read of 1 restarts the sequence at step 2, which replaces the bench's short poll limit
+       after a core reset. ``CTRL`` must read as the model holds it: 0 after step 2, 1 once a core reset has
+       followed. A read that meets the reset may give either value.
+     - ``config`` and ``reset_core``, 50 seeds each. An RTL variant that reads ``CTRL`` as 1 while no core is
+       reserved fails ``reset_core`` at the step 3 read, and the earlier 1.3 bench passes it.
