@@ -25,7 +25,8 @@ text, is marked L.
 Release 1.3's ``STATUS`` register and its ECO (the plan's section on it) were reviewed on the requirements, the
 interface specification, the plan and release 1.2's APB, handshake and core register RTL. Faults E-1 to E-5 were found
 in the job's own plan before the work began and E-6 to E-16 in the review of the written plan. E-17 was found by the
-ECO database's sign-off run, E-18 by that run's coverage build, and E-19 and E-20 in the bench while E-18 was mended.
+ECO database's sign-off run, E-18 by that run's coverage build, E-19 and E-20 in the bench while E-18 was mended,
+and E-21 while those two were mended.
 The cases worked without a fault were a ``STATUS`` read in the cycle of a reservation and of a release, the granule
 change with a warp closing as ``CTRL.ENABLE`` is cleared, a write to ``STATUS``, 0x028 against 0x02C in the APB
 decode, the count of the roots, the cell estimate and the clock leaf's geometry.
@@ -385,3 +386,9 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
        followed. A read that meets the reset may give either value.
      - ``config`` and ``reset_core``, 50 seeds each. An RTL variant that reads ``CTRL`` as 1 while no core is
        reserved fails ``reset_core`` at the step 3 read, and the earlier 1.3 bench passes it.
+   * - E-21
+     - The granule change's writes of steps 2, 4 and 5 right after a core reset placed by ``reset_core`` accept
+       either answer, although an access with ``rst_n`` high at every ``clk`` edge must be performed.
+     - low
+     - Open. Found while E-19 and E-20 were mended, not changed.
+     - None
