@@ -390,5 +390,12 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
      - The granule change's writes of steps 2, 4 and 5 right after a core reset placed by ``reset_core`` accept
        either answer, although an access with ``rst_n`` high at every ``clk`` edge must be performed.
      - low
-     - Open. Found while E-19 and E-20 were mended, not changed.
-     - None
+     - The writes of steps 2, 4 and 5 are judged by the ``clk`` edges of each access, as the reads of E-19 are. A
+       write with ``rst_n`` high at every edge must end without ``apb_pslverr`` and then counts in the model, one
+       with ``rst_n`` low at every edge must end with it, and either answer is accepted in between, where
+       ``apb_pslverr`` restarts the sequence at step 2. A step 4 write after a core reset since step 2 may still be
+       refused by the reservation rule. The run fails unless the three writes right after the placed resets were
+       clear of them.
+     - ``reset_core`` and ``config``, 30 seeds each. An RTL variant that refuses ``CTRL`` and ``GRAN_CORE`` writes
+       for 32 ``clk`` cycles after a core reset fails ``reset_core`` at step 2 on seeds 1 to 3, and the earlier 1.3
+       bench passes it on the same seeds.
