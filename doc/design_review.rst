@@ -395,7 +395,8 @@ decode, the count of the roots, the cell estimate and the clock leaf's geometry.
        with ``rst_n`` low at every edge must end with it, and either answer is accepted in between, where
        ``apb_pslverr`` restarts the sequence at step 2. A step 4 write after a core reset since step 2 may still be
        refused by the reservation rule. The run fails unless the three writes right after the placed resets were
-       clear of them.
+       clear of them. Each placed reset ends before the next write starts, so no run reaches the cases of a write
+       inside or across a reset.
      - ``reset_core`` and ``config``, 30 seeds each. An RTL variant that refuses ``CTRL`` and ``GRAN_CORE`` writes
        for 32 ``clk`` cycles after a core reset fails ``reset_core`` at step 2 on seeds 1 to 3, and the earlier 1.3
        bench passes it on the same seeds.
