@@ -22,16 +22,16 @@ pwl_eco,bench_quad_rate_pct,100
 pwl_eco,bench_read_rate_pct,100
 pwl_eco,bench_setup_cycles_per_component,4
 pwl_eco,bench_warp_rate_pct,100
-pwl_eco,cell_area_um2,8955.76
+pwl_eco,cell_area_um2,8955.66
 pwl_eco,core_area_um2,27777.1
 pwl_eco,die_area_um2,29275.7
-pwl_eco,excepted_endpoints,468
+pwl_eco,excepted_endpoints,23784
 pwl_eco,exceptions,8
-pwl_eco,hold_slack_ns,0.006694
+pwl_eco,hold_slack_ns,0.005061
 pwl_eco,max_delays_ns,11.25
 pwl_eco,period_ns,1.25
-pwl_eco,power_mw,50.6236
-pwl_eco,setup_slack_ns,0.030722
+pwl_eco,power_mw,50.625
+pwl_eco,setup_slack_ns,0.02958
 pwl_eco,synth_cells,54467
 pwl_eco,timed_endpoints,60884
-pwl_eco,wire_length_um,540973
+pwl_eco,wire_length_um,540908
