@@ -4,16 +4,14 @@ Integration notes
 These notes are for the partition that instantiates ``pwl``. The interface specification gives the behaviour at the
 ports; what follows is what the partition must provide around the block, and how it reads the block's views.
 
-The notes describe release 1.3, which is the ECO database of ``signoff-15`` on release 1.2's signed database. The ECO
-keeps 1.2's die, pins, supply grid, clock tree and scan chains, and the design has one setup lane. The outline, the
-pins and the supply pins below are read from ``views/pwl.lef`` and ``views/pwl.pins``, and the insertion delays and
-the figures of the Liberty models from ``views/1.3/pwl_ss.lib`` and ``views/1.3/pwl_ff.lib``. The 1.3 database of
-``signoff-15`` writes all four byte for byte, and 1.2's database in ``signoff-16`` writes the same LEF and pin order.
-The IR drop and the hold slack are from the 1.3 database's sign-off in ``signoff-15``. The figures that only a
-database holds (mean register arrival, clock gates, M6 and M7 straps, chain lengths) are from 1.2's signed database in
-``signoff-16`` (``make integration-figures``, sign-off and the scan shift simulation), whose tree, grid and chains
-are built by the same stages as those under 1.3. Everything else is fixed by the constraints, the pin order and the
-power grid script.
+The notes describe release 1.3, which is the ECO database of ``signoff-17`` on release 1.2's signed database of the
+same run. The ECO keeps 1.2's die, pins, supply grid, clock tree and scan chains, and the design has one setup lane.
+The outline, the pins and the supply pins below are read from ``views/pwl.lef`` and ``views/pwl.pins``, and the
+insertion delays and the figures of the Liberty models from ``views/1.3/pwl_ss.lib`` and ``views/1.3/pwl_ff.lib``.
+The 1.3 database of ``signoff-17`` writes all four byte for byte. The IR drop, the hold slack and the figures that
+only a database holds (mean register arrival, clock gates, M6 and M7 straps, chain lengths) are from that database,
+its sign-off, ``make integration-figures`` and its scan shift simulation. Everything else is fixed by the
+constraints, the pin order and the power grid script.
 
 Clocks
 ------
@@ -25,11 +23,11 @@ Clocks
 - Port budgets count from the mean clock arrival at the block's registers. The partition's tree must therefore
   deliver ``clk`` to the block pin earlier than to its own registers on the other side of a port, by about the
   block's mean register arrival. The read-in check times its top with an ideal clock at its own registers, so it sees
-  the hold of ``ras_valid`` miss by about the block's insertion delay (the 1.3 models ask 192.9 ps of hold on
-  ``ras_valid`` at SS and 137.3 ps at FF); a parent with a propagated tree that delivers the edge earlier to the block
+  the hold of ``ras_valid`` miss by about the block's insertion delay (the 1.3 models ask 191.5 ps of hold on
+  ``ras_valid`` at SS and 136.9 ps at FF); a parent with a propagated tree that delivers the edge earlier to the block
   pin does not.
 
-.. list-table:: Insertion delay from the block pin, 1.3 Liberty views (``signoff-15``)
+.. list-table:: Insertion delay from the block pin, 1.3 Liberty views (``signoff-17``)
    :header-rows: 1
 
    * - clock
@@ -39,28 +37,28 @@ Clocks
      - mean register arrival behind the port driver
    * - ``clk``
      - SS
-     - 212.7 ps
-     - 428.3 ps
-     - 434.4 ps
+     - 213.1 ps
+     - 428.1 ps
+     - 434.6 ps
    * - ``clk``
      - FF
-     - 134.5 ps
+     - 134.8 ps
      - 260.7 ps
-     - 247.9 ps
+     - 248.0 ps
    * - ``pclk``
      - SS
-     - 118.4 ps
-     - 137.8 ps
-     - 171.2 ps
+     - 118.2 ps
+     - 138.8 ps
+     - 173.9 ps
    * - ``pclk``
      - FF
-     - 72.8 ps
-     - 82.7 ps
-     - 94.2 ps
+     - 72.6 ps
+     - 83.3 ps
+     - 95.4 ps
 
 The earliest and latest sinks are the rising-edge clock tree arcs of the Liberty models, measured from an ideal edge
 at the pin. The mean register arrival is the one from which the port budgets count, with the constraints' port driver
-(``BUFx2_ASAP7_75t_R``) ahead of the clock pin, as sign-off of 1.2 in ``signoff-16`` measured it. It is not part of
+(``BUFx2_ASAP7_75t_R``) ahead of the clock pin, as sign-off of 1.3 in ``signoff-17`` measured it. It is not part of
 the models, and the functional SDC among the views refers the port delays to a register clock pin near it. The SRAM clock
 pins tap the tree above the register leaves (``flow/scripts/sram_clocks.tcl``), so that the macros' 50 ps input hold
 is met behind their staging registers. Behind the port driver of the constraints (``BUFx2_ASAP7_75t_R``) every
@@ -150,14 +148,14 @@ on one leaf. The count, clocks and ports of the chains stay as first stitched, a
 chains whose lengths differ by one flop at most, but the lengths change with each routed database. The scan flop has
 only an inverted output and the chains hold no inverter, so every stage inverts, and a chain of odd length returns
 its input inverted. In the shift mode ``test_mode`` is held at 1, and ``scan_en`` is timed as an input (see Port
-budgets). The scan shift simulation of the 1.3 netlist in ``signoff-15``, with its chains as reordered after the tree,
-passed on all nine chains, and so did that of 1.2's netlist in ``signoff-16`` (1,544 shift cycles).
+budgets). The scan shift simulation of the 1.3 netlist in ``signoff-17``, with its chains as reordered after the tree,
+passed on all nine chains in 1,544 shift cycles.
 
 All 11,405 flops are scan flops on a chain (1.2's synthesis in ``signoff-11``, and the ECO adds no register). Their
 ``SE`` pins and the ``SE`` pins of the 335 clock gates are driven from ``scan_en`` through repeaters, with no
 inversion.
 
-.. list-table:: Scan chains, 1.2's database in ``signoff-16``
+.. list-table:: Scan chains, 1.3's database in ``signoff-17``
    :header-rows: 1
 
    * - chain
@@ -196,7 +194,7 @@ Pins
 ----
 
 The die is 215.136 x 136.080 um (``views/pwl.lef``), and the core spans 2.160 to 212.976 um in x and 2.160 to 133.920 um
-in y (27,777.1 um2 in the sign-off of ``signoff-15``). The outline follows each synthesis. Signal pins are 0.24 um long
+in y (27,777.1 um2 in the sign-off of ``signoff-17``). The outline follows each synthesis. Signal pins are 0.24 um long
 at the minimum width of their layer, and alternate between two layers along each edge. They are spread evenly over their
 span and set on a track of their own layer, so the spacing varies a little. Positions are measured from the south end of
 the west and east edges and from the west end of the others.
@@ -254,7 +252,7 @@ M7 straps 0.288 um. The center line of the first ``VSS`` strap is 2.0 um from th
 2.656 um on M6 and M7, and each ``VDD`` strap lies 2.0 um beyond its ``VSS`` strap. An M6 or M7 strap therefore
 runs along the upper or east edge of the strap above it. The number and length of the straps follow the outline.
 
-.. list-table:: Supply straps, pins from ``views/pwl.lef``, M7 and M6 from 1.2's database in ``signoff-16``
+.. list-table:: Supply straps, pins from ``views/pwl.lef``, M7 and M6 from 1.3's database in ``signoff-17``
    :header-rows: 1
 
    * - layer
@@ -300,8 +298,8 @@ the views do not show them.
 
 The specification allows 3% of static drop per rail, and the drops of the block and of the partition add. With an
 ideal supply on its 20 M9 pins per rail, the block's own static drop on the 1.3 database is 1.69% on ``VDD`` and
-1.52% on ``VSS`` of the 0.7 V supply (sign-off of ``signoff-15``). 1.2's database in ``signoff-16`` gives the same,
-11.8 mV and 10.7 mV, both worst at the odd quad-buffer regfile (51.7, 83.9 um). That leaves the partition 1.31% on
+1.52% on ``VSS`` of the 0.7 V supply (sign-off of ``signoff-17``), that is 11.8 mV and 10.7 mV, both worst at the odd
+quad-buffer regfile (51.7, 83.9 um). That leaves the partition 1.31% on
 ``VDD`` and 1.48% on ``VSS`` up to the block's pins. These figures use 3.0 mW per attribute bank and 1.8 mW per regfile, which
 are estimates, and the power of the workload run at TT (50.6 mW in all).
 
@@ -377,7 +375,7 @@ it failing on a LEF with ``ras_valid`` renamed and on an SS model without the se
 Not checked on the 1.3 views: a flat read of the netlist, SPEF and functional SDC in ``sta`` (made once at SS on the
 views of ``signoff-1``, with no warning beyond the kit's own and sign-off's worst setup slack), routing into the
 block's pins under the full-cover obstruction, merging the GDS at the partition, and flat timing at FF. The block
-leaves +6.7 ps of hold slack at its worst endpoint (sign-off of the 1.3 database in ``signoff-15``), which is all the
+leaves +5.1 ps of hold slack at its worst endpoint (sign-off of the 1.3 database in ``signoff-17``), which is all the
 room that flat timing at the partition has before an internal hold path misses.
 
 Release 1.3

@@ -412,3 +412,12 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - SIGNOFF PASS pwl, 29 checks, every script, after the views; no 1.3 database
      - 8,946 um2 (1.2), die 29,276
+   * - `signoff-17 <signoff-17.rst>`_, ``make signoff`` from an empty build at 03e9ff0, with the corner patch's
+       name lookup mended (c3ee18c) and 1.3's views from a trial on signoff-16's build
+     - 1.2 and its 1.3 ECO, both signed off; ``scan_en`` hold checked at all 82 ``pclk`` endpoints in each
+     - +29.6 (1.2), +29.6 (1.3)
+     - 0.0
+     - +5.1
+     - 0
+     - SIGNOFF PASS pwl, 29 checks; SIGNOFF PASS pwl_eco, 30 checks; every script on both; views rebuilt unchanged
+     - 8,946 um2 (1.2), 8,956 um2 (1.3), die 29,276

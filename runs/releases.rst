@@ -83,31 +83,34 @@ hold +6.7 ps (``runs/signoff-11.rst``). Its views and figures were committed in 
 signoff-11's build kept every flow stage by content and gave SIGNOFF PASS, with every project script passing and the
 views rebuilt byte for byte (``runs/signoff-12.rst``).
 
-Not run: the same command from an empty build at a commit with 1.2's views. Until it runs, 1.1 stays the last
-release that one unbroken ``make signoff`` from an empty build signed off.
+From d525f51 the shift mode times ``scan_en`` against ``pclk`` as well, so that its paths to the ``pclk`` chain and
+the ``pclk`` clock gates have hold checks. The flow's port-path hold repair then leaves ``scan_en`` alone (372c391),
+which takes one hold buffer out of the layout, so signoff-16 rebuilt 1.2 and its Liberty views were committed in
+207b663. Release 1.2 is now the signed database of signoff-17, one ``make signoff`` from an empty build on a clean
+clone of 03e9ff0, which gave SIGNOFF PASS with every project script passing and rebuilt the committed views and
+1.2's rows of ``runs/signoff.csv`` unchanged (``runs/signoff-17.rst``).
 
 Release 1.3
 -----------
 
 Release 1.3 adds the ``STATUS`` register and the ``ID`` revision 0x02 as an ECO on 1.2's signed database (the plan,
-STATUS register in release 1.3). Its RTL and bench changes are patches in ``eco/``, and 1.2's RTL, bench, model and
-flow stage scripts are those of 533bf73.
+STATUS register in release 1.3). Its RTL and bench changes are patches in ``eco/``. 1.2's RTL, bench and model are
+those of 533bf73, and its constraints and port-path hold repair those of signoff-16.
 
 status-eco-2 failed sign-off on the TT clock slew, the SS slew of four pins and the coverage build of one bench run.
 The route then kept new wires a track from two clock leaves, the edit put isolation buffers on 1.2 nets with far new
 loads (design review E-17), and the bench's precondition was mended (E-18). status-eco-3 then failed only on two
 unused ``frozen.except`` entries, which were taken out, and its Liberty views went into ``views/1.3``.
 
-Release 1.3 is the ECO database of signoff-15, built by ``make status-eco`` and signed off by ``make signoff-eco`` at
-df06d1f in the build where 1.2 had just been rebuilt from an empty folder and signed off. The ``make signoff`` of that
-build had its ECO branch killed for memory, so 1.3 has not yet passed in one ``make signoff`` from an empty build.
-Commit 7d03fc9 holds its ``runs/signoff.csv`` row, and release-1.3 is its release run.
+signoff-15 built 1.3 by ``make status-eco`` and signed it off by ``make signoff-eco`` at df06d1f, on a 1.2 database
+from before the ``scan_en`` constraint (release-1.3 is its release run). On signoff-16's new 1.2 database the ECO
+stopped in its corner patch, which could not find bracketed net names in the router's markers. With that lookup
+mended (c3ee18c) the ECO ran through on the same database, and its Liberty views were committed in 03e9ff0, beside
+the bench changes for design review E-19 to E-21.
 
-From d525f51 the shift mode times ``scan_en`` against ``pclk`` as well, so that its paths to the ``pclk`` chain and
-the ``pclk`` clock gates have hold checks. signoff-16 rebuilt 1.2 from an empty folder with that constraint at
-372c391. The layout changed by one port-path hold buffer, so sign-off failed on the committed Liberty views, and
-passed with every script once they were committed (207b663). The 1.3 ECO on that database stopped in its corner
-patch, so release 1.3 stays signoff-15's database, from before the constraint.
+Release 1.3 is now the ECO database of signoff-17, built in the same ``make signoff`` from an empty build at 03e9ff0
+as 1.2. It gave SIGNOFF PASS on ``signoff/pwl_eco.toml`` with every project script passing, and rebuilt the committed
+views byte for byte (``runs/signoff-17.rst``).
 
 Continuous integration
 ----------------------
@@ -170,3 +173,6 @@ Every time below is from a clean clone with an empty HOME.
    * - 70a3f67
      - nothing, the machine otherwise idle
      - 9 min 57 s, passed
+   * - 03e9ff0
+     - the global and detailed route of ``make signoff`` on 12 threads
+     - 12 min 7 s, passed
