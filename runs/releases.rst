@@ -176,3 +176,6 @@ Every time below is from a clean clone with an empty HOME.
    * - 03e9ff0
      - the global and detailed route of ``make signoff`` on 12 threads
      - 12 min 7 s, passed
+   * - d506407
+     - nothing, the machine otherwise idle
+     - 9 min 53 s, passed
