@@ -218,11 +218,12 @@ MODEL_PYTHON ?= /usr/bin/python3
 # every database unchanged, so the stage records leave the switch out, as they do NUM_CORES.
 CI_FLOW = NUM_CORES=$(CI_CORES) SKIP_REPORT_METRICS=1
 
-.PHONY: ci ci-model ci-function ci-flow ci-eco ci-place ci-check-place ci-early
+.PHONY: ci ci-model ci-function ci-flow ci-eco ci-faults ci-faults-1.2 ci-faults-1.3 ci-place ci-check-place ci-early
 
 ci:
 	$(MAKE) -j4 ci-model ci-function ci-flow ci-eco
-	@echo "ci: 4 passed, 0 failed"
+	$(MAKE) -j2 ci-faults
+	@echo "ci: 5 passed, 0 failed"
 
 ci-model:
 	$(MODEL_PYTHON) -m pytest -q tests/test_model.py
@@ -237,6 +238,16 @@ ci-eco:
 
 ci-function:
 	signoff run signoff/pwl.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+
+# Sign-off's check of each [[fault]] of both configurations. It copies the project with its build, so it runs after
+# the other steps have written theirs.
+ci-faults: ci-faults-1.2 ci-faults-1.3
+
+ci-faults-1.2:
+	signoff run signoff/pwl.toml --only faults --out build/signoff/ci-faults -j $(SIGNOFF_CORES)
+
+ci-faults-1.3:
+	signoff run signoff/pwl_eco.toml --only faults --out build/signoff/ci-eco-faults -j $(SIGNOFF_CORES)
 
 ci-flow:
 	$(MAKE) floorplan $(CI_FLOW)
@@ -301,6 +312,18 @@ LAUNCH_AGE_WORK ?= build/launch_age_span
 launch-age-span:
 	$(PYTHON) scripts/new_logic_mutants.py --work $(LAUNCH_AGE_WORK) --bench pwl_launch_order_tb \
 		--plusargs '+seed=1 +test=age_span'
+
+# ERRORS AROUND A CORE RESET
+# tests/pwl_reset_errors_tb.sv, built and run alone with Verilator as the mutants are: release and read errors
+# placed at the clk edges around a core reset, and ERR_STATUS read after it. Sign-off's [[fault]] of the error event
+# register's reset runs this target.
+RESET_ERRORS_WORK ?= build/reset_errors
+
+.PHONY: reset-errors
+
+reset-errors:
+	$(PYTHON) scripts/new_logic_mutants.py --work $(RESET_ERRORS_WORK) --bench pwl_reset_errors_tb \
+		--plusargs '+seed=1' --plusargs '+seed=6'
 
 # LAUNCH CHOICE PROOF
 # k-induction of the launch choice invariant in tests/formal/launch_props.sv with SymbiYosys, one solver call per
@@ -454,6 +477,12 @@ ECO_MUTANT_JOBS ?= 4
 eco-mutants: eco-src
 	cd $(ECO_SRC) && $(PYTHON) scripts/new_logic_mutants.py -j $(ECO_MUTANT_JOBS) --list $(CURDIR)/eco/new_logic_mutants.toml \
 		--config $(CURDIR)/signoff/pwl.toml --work $(abspath $(ECO_WORK))/mutants $(ECO_MUTANT_ARGS)
+
+# The errors-around-a-core-reset bench on the patched sources of 1.3; the ECO configuration's [[fault]] runs it.
+.PHONY: eco-reset-errors
+eco-reset-errors: eco-src
+	cd $(ECO_SRC) && $(PYTHON) scripts/new_logic_mutants.py --config $(CURDIR)/signoff/pwl.toml \
+		--work $(abspath $(ECO_WORK))/reset_errors --bench pwl_reset_errors_tb --plusargs '+seed=1' --plusargs '+seed=6'
 
 # RELEASE 1.3 SIGN-OFF
 # The ECO's database (make status-eco, which make signoff runs beside 1.2's sign-off run) gets its own views, sign-off

@@ -35,6 +35,20 @@ files = ["tests/pwl_launch_order_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 
+[[extra_bench]]
+top = "pwl_reset_errors_tb"
+files = ["tests/pwl_reset_errors_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=6"]
+
+# FAULTS
+# One-line faults of the design that the design's bench does not catch, each with the test that does
+[[fault]]
+name = "err_event_no_reset"
+patch = "tests/faults/err_event_no_reset.patch"
+command = "make reset-errors"
+says = "ERR_STATUS reads"
+
 # SCAN
 # The chains shift in the shift mode only, but the scan ports keep half of their chain's clock period in the
 # functional mode too, so that no scan path is left unconstrained there.

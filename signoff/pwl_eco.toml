@@ -73,6 +73,20 @@ files = ["build/eco/src/tests/pwl_launch_order_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 
+[[extra_bench]]
+top = "pwl_reset_errors_tb"
+files = ["build/eco/src/tests/pwl_reset_errors_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=6"]
+
+# FAULTS
+# The design's fault of the same name in signoff/pwl.toml, planted in the sources before the patch
+[[fault]]
+name = "err_event_no_reset"
+patch = "tests/faults/err_event_no_reset.patch"
+command = "make eco-reset-errors"
+says = "ERR_STATUS reads"
+
 # SCAN
 # The chains shift in the shift mode only, but the scan ports keep half of their chain's clock period in the
 # functional mode too, so that no scan path is left unconstrained there.
