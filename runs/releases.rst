@@ -124,6 +124,9 @@ Continuous integration
 - release 1.3's patch on a copy of the sources: ``signoff run signoff/pwl_eco.toml --only lock,design,bench`` and the
   patch's new-logic mutants, each stopped at its first failing run
 
+When all four have passed, sign-off's ``faults`` check runs on both configurations side by side, since it copies the
+project with its build.
+
 Once the block is placed, three checks read it side by side. They are the placement gate (no unconstrained endpoint
 or unmatched constraint, legal macros, connected supplies, slice distances), the floorplan and scan check
 ``scripts/check_floorplan.py``, and ``signoff run --early`` on the placed database. The flow sets the wall time, and
@@ -179,3 +182,6 @@ Every time below is from a clean clone with an empty HOME.
    * - d506407
      - nothing, the machine otherwise idle
      - 9 min 53 s, passed
+   * - 612ba5c, with the faults check after the four branches
+     - the synthesis, placement and clock tree of ``make signoff`` on 14 threads
+     - 19 min 41 s, passed
