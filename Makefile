@@ -314,7 +314,7 @@ launch-age-span:
 		--plusargs '+seed=1 +test=age_span'
 
 # ERRORS AROUND A CORE RESET
-# tests/pwl_reset_errors_tb.sv, built and run alone with Verilator as the mutants are: release and read errors
+# tests/pwl_reset_errors_tb.sv, built and run alone with Verilator as the mutants are: release, read and format errors
 # placed at the clk edges around a core reset, and ERR_STATUS read after it. Sign-off's [[fault]] of the error event
 # register's reset runs this target.
 RESET_ERRORS_WORK ?= build/reset_errors

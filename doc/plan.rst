@@ -529,18 +529,19 @@ components each, so that quads, warps and setup run at their full rates together
 eight components takes 32 cycles, and the rasterizer would wait for setup.
 
 ``tests/pwl_reset_errors_tb.sv`` places error events at the ``clk`` edges around a core reset, following the
-interface specification's Resets and Configuration registers sections, and was written with the RTL at hand. Edge n is the first
-that samples ``rst_n`` low and edge r the first that samples it high. In each case every core releases an unreserved
-slot, or requests an address of 1024 or above, at one edge from n-3 to n+1, or from r to r+3 (reads at r+3 and r+4,
-since ``rd_req_ready`` is low until edge r+2). ``ERR_STATUS`` must read 0 after the reset, or the event's bits when the
-release comes at r+2 or later or the read after the reset. Rounds without a reset first show that the same events set
-their bits. In the design a release's error reaches ``ERR_STATUS`` three edges after the release is sampled, so one
-sampled at edge n-1 is still on its way when the reset acts at edge n+2.
+interface specification's Resets, Configuration registers and Setup beats sections, and was written with the RTL at
+hand. Edge n is the first that samples ``rst_n`` low and edge r the first that samples it high. In each case every
+core releases an unreserved slot or requests an address of 1024 or above, or setup sends one component beat while no
+primitive is open, at one edge from n-3 to n+1 or at the reset's end: releases at r to r+3, reads and beats at r+3
+and r+4, since ``rd_req_ready`` and ``stp_ready`` are low until edge r+2. ``ERR_STATUS`` must read 0 after the reset,
+or the event's bits for a release at r+2 or later and for a read or beat after the reset. Rounds without a reset
+first show that the same events set their bits. In the design a release's error reaches ``ERR_STATUS`` three edges
+after the release is sampled, so one sampled at edge n-1 is still on its way when the reset acts at edge n+2.
 
-The design's bench and the launch-order bench pass with the error event register left out of the core reset. Sign-off's
-``faults`` check plants that fault (``tests/faults/err_event_no_reset.patch``) and requires ``make reset-errors``, which
-runs the new bench on the RTL, and ``make eco-reset-errors``, on 1.3's patched sources, to fail on it. The new bench
-catches it with the releases at edge n-1 and the reads at edge n.
+The design's bench and the launch-order bench pass with the error event register left out of the core reset.
+Sign-off's ``faults`` check plants that fault (``tests/faults/err_event_no_reset.patch``) and requires ``make
+reset-errors``, which runs the new bench on the RTL, and ``make eco-reset-errors``, on 1.3's patched sources, to fail
+on it. The new bench catches it three times: with the releases and the beat at edge n-1, and with the reads at edge n.
 
 Mutation testing catches 29 of the 30 general mutants and all control mutants of the draw. The one survivor inverts
 bit 5 of the tile that the packer sends to the order table's issue port. The issue counters are read and incremented

@@ -1,18 +1,19 @@
 `timescale 1ns/1ps
 
-// Error events and the core reset, from the interface specification (Resets; Configuration registers). Releases
-// of unreserved slots and out-of-range reads are placed at the clk edges around a core reset, and ERR_STATUS is read
-// on APB after it.
+// Error events and the core reset, from the interface specification (Resets; Configuration registers; Setup
+// beats). Releases of unreserved slots, out-of-range reads and component beats while no primitive is open are placed
+// at the clk edges around a core reset, and ERR_STATUS is read on APB after it.
 // The core reset returns the core-domain registers to their reset values, so no event sampled before edge r+2 may
 // leave an ERR_STATUS bit, where edge n is the first clk edge that samples rst_n low and edge r the first that
-// samples it high. A release sampled at edge r+2 acts, and so does a read that transfers at edge r+3, the first edge
-// after rd_req_ready rises again.
+// samples it high. A release sampled at edge r+2 acts, and so do a read and a beat that transfer at edge r+3, the
+// first edge after rd_req_ready and stp_ready rise again.
 module pwl_reset_errors_tb;
 
   localparam logic [11:0] ADDR_ERR_STATUS = 12'h014;
   localparam int RESET_LENGTH = 32;              // the specification's minimum for rst_n, in clk cycles
   localparam int KIND_RELEASE = 0;
   localparam int KIND_READ = 1;
+  localparam int KIND_FORMAT = 2;
 
   // CLOCKS AND RESETS
   real    period_ns = 1.25;
@@ -118,14 +119,15 @@ module pwl_reset_errors_tb;
 
   // SCHEDULE
   // Every drive is planned by the number of the clk edge that samples it. Edges from rst_low_from to rst_low_to - 1
-  // sample rst_n low. At an edge named in event_edge every core makes one event of event_kind: a release of an
-  // unreserved slot, or a read request of an address of 1024 or above.
+  // sample rst_n low. At an edge named in event_edge one event of event_kind is offered: on every core a release of
+  // an unreserved slot or a read request of an address of 1024 or above, or one component beat from setup, which
+  // is a format error since no primitive is open.
   longint rst_low_from = 0;
   longint rst_low_to = 40;
   longint event_edge [$];
   int     event_kind = KIND_RELEASE;
-  int     events_made = 0;                        // events sampled, releases and read transfers, over all cores
-  int     reads_offered = 0;                      // read requests driven, per core and edge
+  int     events_made = 0;                        // releases sampled, and reads and beats transferred
+  int     offered_count = 0;                      // reads and beats offered, each for one edge
 
   always @(posedge clk) cycle++;
 
@@ -139,6 +141,8 @@ module pwl_reset_errors_tb;
     foreach (event_edge[i]) if (event_edge[i] == sampled_at) now = 1'b1;
     rel_valid = '0;
     rd_req_valid = '0;
+    stp_valid = 1'b0;
+    {stp_header, stp_last, stp_data} = {2'($urandom), $urandom, $urandom, $urandom, $urandom};
     for (int c = 0; c < 4; c++) begin
       rel_slot[4*c +: 4] = 4'($urandom);
       rd_req_addr[16*c +: 16] = 16'($urandom);
@@ -151,12 +155,21 @@ module pwl_reset_errors_tb;
     if (now && event_kind == KIND_READ) begin
       rd_req_valid = 4'hF;
       for (int c = 0; c < 4; c++) rd_req_addr[16*c +: 16] = 16'd1024 + 16'($urandom % 64512);
-      reads_offered += 4;
+      offered_count += 4;
     end
-    // A read request transfers at the edge if rd_req_ready is high just before it.
+    if (now && event_kind == KIND_FORMAT) begin
+      // the last beat of a primitive, with the reserved bits 0
+      stp_valid = 1'b1;
+      stp_header = 1'b0;
+      stp_last = 1'b1;
+      stp_data = {31'h0, 1'($urandom), $urandom, $urandom, $urandom};
+      offered_count += 1;
+    end
+    // A read request or a beat transfers at the edge if its ready is high just before it.
     #(period_ns * 0.4);
     if (now && event_kind == KIND_READ)
       for (int c = 0; c < 4; c++) if (rd_req_ready[c]) events_made++;
+    if (now && event_kind == KIND_FORMAT && stp_ready) events_made++;
   end
 
   // APB MASTER
@@ -218,7 +231,24 @@ module pwl_reset_errors_tb;
   endtask
 
   function automatic string kind_name(input int kind);
-    return (kind == KIND_RELEASE) ? "releases of unreserved slots" : "out-of-range reads";
+    case (kind)
+      KIND_RELEASE: return "releases of unreserved slots";
+      KIND_READ: return "out-of-range reads";
+      default: return "a component beat with no primitive open";
+    endcase
+  endfunction
+
+  // the ERR_STATUS bits that one offer sets, and the events that it makes
+  function automatic logic [31:0] kind_bits(input int kind);
+    case (kind)
+      KIND_RELEASE: return 32'h0F0;
+      KIND_READ: return 32'h00F;
+      default: return 32'h100;
+    endcase
+  endfunction
+
+  function automatic int kind_count(input int kind);
+    return (kind == KIND_FORMAT) ? 1 : 4;
   endfunction
 
   // Each core makes one event at a planned edge with no reset near it, and its bits are read and cleared.
@@ -230,9 +260,10 @@ module pwl_reset_errors_tb;
     event_edge.push_back(cycle + 4);
     cycles(12);
     event_edge.delete();
-    if (events_made - made != 4)
-      fail($sformatf("%0d of 4 %s were sampled with no reset", events_made - made, kind_name(kind)));
-    expect_errors((kind == KIND_RELEASE) ? 32'hF0 : 32'h0F, $sformatf("after %s with no reset", kind_name(kind)));
+    if (events_made - made != kind_count(kind))
+      fail($sformatf("%0d of %0d events of %s were made with no reset", events_made - made, kind_count(kind),
+                     kind_name(kind)));
+    expect_errors(kind_bits(kind), $sformatf("after %s with no reset", kind_name(kind)));
     clear_errors();
   endtask
 
@@ -252,7 +283,7 @@ module pwl_reset_errors_tb;
     at = at_end ? r + offset : n + offset;
     where = $sformatf("edge %s%s%0d", at_end ? "r" : "n", (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset);
     made = events_made;
-    offered = reads_offered;
+    offered = offered_count;
     event_edge.delete();
     event_edge.push_back(at);
     rst_low_from = n;
@@ -262,17 +293,19 @@ module pwl_reset_errors_tb;
     cycles(8);
     event_edge.delete();
     want = 32'h0;
-    if (at >= r + 2) want = (kind == KIND_RELEASE) ? 32'hF0 : 32'h0F;
-    // A release is always sampled, and a read must transfer when it comes after the reset.
+    if (at >= r + 2) want = kind_bits(kind);
+    // A release is always sampled, and a read or a beat must transfer when it comes after the reset.
     if (kind == KIND_RELEASE && events_made - made != 4)
       fail($sformatf("%0d of 4 releases were sampled at %s", events_made - made, where));
-    if (kind == KIND_READ && at >= r + 2 && events_made - made != 4)
-      fail($sformatf("%0d of 4 reads transferred at %s, after the reset", events_made - made, where));
-    if (kind == KIND_READ && reads_offered - offered != 4)
-      fail($sformatf("%0d of 4 reads were offered at %s", reads_offered - offered, where));
+    if (kind != KIND_RELEASE && at >= r + 2 && events_made - made != kind_count(kind))
+      fail($sformatf("%0d of %0d transfers of %s at %s, after the reset", events_made - made, kind_count(kind),
+                     kind_name(kind), where));
+    if (kind != KIND_RELEASE && offered_count - offered != kind_count(kind))
+      fail($sformatf("%0d of %0d offers of %s were made at %s", offered_count - offered, kind_count(kind),
+                     kind_name(kind), where));
     expect_errors(want, $sformatf("after %s sampled at %s of a core reset", kind_name(kind), where));
-    note($sformatf("%s at %s of a core reset (%0d of 4 sampled), ERR_STATUS read after it, expected %h",
-                   kind_name(kind), where, events_made - made, want));
+    note($sformatf("%s at %s of a core reset (%0d of %0d events made), ERR_STATUS read after it, expected %h",
+                   kind_name(kind), where, events_made - made, kind_count(kind), want));
     if (want != 32'h0) clear_errors();
     cases++;
   endtask
@@ -331,13 +364,13 @@ module pwl_reset_errors_tb;
 
     power_up();
     expect_errors(32'h0, "after power-up");
-    for (int kind = KIND_RELEASE; kind <= KIND_READ; kind++) begin
+    for (int kind = KIND_RELEASE; kind <= KIND_FORMAT; kind++) begin
       event_alone(kind);
-      // before and into the reset, up to edge n+1, the last before rd_req_ready is low
+      // before and into the reset, up to edge n+1, the last before rd_req_ready and stp_ready are low
       for (int k = -3; k <= 1; k++) event_around_reset(kind, 1'b0, k);
-      // at its end; rd_req_ready is low until edge r+2, and a read request is held until it transfers, so the first
-      // read after the reset is offered at edge r+3
-      for (int k = (kind == KIND_READ) ? 3 : 0; k <= ((kind == KIND_READ) ? 4 : 3); k++)
+      // at its end; rd_req_ready and stp_ready are low until edge r+2, and a request or a beat is held until it
+      // transfers, so the first after the reset is offered at edge r+3
+      for (int k = (kind == KIND_RELEASE) ? 0 : 3; k <= ((kind == KIND_RELEASE) ? 3 : 4); k++)
         event_around_reset(kind, 1'b1, k);
     end
     finish_bench();
