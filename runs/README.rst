@@ -421,3 +421,12 @@ have a typical view only, so every figure on an SRAM path is an estimate.
      - 0
      - SIGNOFF PASS pwl, 29 checks; SIGNOFF PASS pwl_eco, 30 checks; every script on both; views rebuilt unchanged
      - 8,946 um2 (1.2), 8,956 um2 (1.3), die 29,276
+   * - `signoff-18 <signoff-18.rst>`_, ``make signoff`` from an empty build at ed0eec1, with the error-events bench
+       and sign-off's faults check
+     - 1.2 signed off with the faults check; the 1.3 ECO had not finished when the record was written
+     - +29.6 (1.2)
+     - 0.0
+     - +5.1
+     - 0
+     - SIGNOFF PASS pwl, 30 checks (faults 1 of 1), every script; views rebuilt unchanged
+     - 8,946 um2 (1.2), die 29,276

@@ -185,3 +185,6 @@ Every time below is from a clean clone with an empty HOME.
    * - 612ba5c, with the faults check after the four branches
      - the synthesis, placement and clock tree of ``make signoff`` on 14 threads
      - 19 min 41 s, passed
+   * - ed0eec1
+     - the synthesis and placement of ``make signoff`` on 14 threads
+     - 17 min 58 s, passed
