@@ -25,7 +25,7 @@ slew 59.51 ps, port skew at SS 55.9 ps, IR drop 1.69%, power 50.6 mW, cell area 
 the four-state check on 8 of 8 outputs.
 
 The 1.3 ECO ran beside 1.2's sign-off. Its three route sessions left 17, 1 and 0 violations, as in signoff-17. At
-10:30, as this record was written, its whole-die router check was still running, so 1.3's sign-off (``make
+10:38, as this record was written, its whole-die router check was still running, so 1.3's sign-off (``make
 signoff-eco``) has no result from this run. 1.3's last full sign-off is still signoff-17's.
 
 The faults check on both configurations
